@@ -1,0 +1,111 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in
+it, working concrete cases through it. Each finding that held changed the
+plan, and each names the test or run that covers it. A second reading of the
+plan added cases S1 to S4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Tokens took launch slots from accepted lookups, so every insert
+       delayed later lookups and a split pushed latency past 59 cycles.
+     - high
+     - Token slots are booked ahead, and ``req_ready`` is low in exactly the
+       booked cycles, so every accepted lookup launches at one fixed offset.
+     - bench ``booking_r1`` and ``workload``: every lookup's latency is
+       asserted equal to 48
+   * - R2
+     - The kit's macro model ORs a write into the old word, so a swept slot
+       stays empty after an insert.
+     - high
+     - The specification states overwrite, and simulation uses the project's
+       own macro model.
+     - bench ``overwrite_r2``
+   * - R3
+     - A version that counted only finished changes gave two rules the same
+       handle during a split.
+     - high
+     - The version steps on every insert, delete, move and directory token,
+       and each lookup carries the version at its launch.
+     - bench ``version_r3``
+   * - R4
+     - A move deleted its rule and then met a full destination bucket, so
+       the rule was lost.
+     - high
+     - The engine reads the destination before each move and moves only into
+       room. A merge that can't finish leaves its table enabled.
+     - bench ``merge_r4``
+   * - R5
+     - A split first swept its new table, and the full configuration queue
+       then held lookups off for thousands of cycles.
+     - medium
+     - Disabled tables are swept in the background, a clear costs one slot,
+       and configuration packets run on credits.
+     - bench ``workload`` (split figure with packets queued)
+   * - R6
+     - With registered ports, a request offered in the first cycle of reset
+       was taken and lost, and results in flight left during reset.
+     - medium
+     - The port registers sample ``rst_n`` directly, and the interface
+       specification states the cycles in which each port falls and rises.
+     - bench ``reset_mid``, ``reset_min_random``, ``reset_window``
+   * - R7
+     - A registered ``req_ready`` let two more beats in after the last free
+       entry, and a beat without a type code was decoded as data.
+     - medium
+     - ``req_ready`` falls while the free entries are no more than the beats
+       in flight, and every beat carries a type code.
+     - bench ``backpressure_r7``, ``malformed_r7``
+   * - R8
+     - The macros' hold time with the typical-view derate and the uncertainty
+       exceeds a neighbouring register's clock-to-output at FF.
+     - low
+     - The macros are clocked about 40 ps before the registers that feed
+       them (see S1).
+     - partition hold at FF after the clock tree, and sign-off's hold check
+   * - R9
+     - Balanced insertion delay of 350 to 420 ps was charged against the
+       425 ps and 330 ps port budgets.
+     - not accepted
+     - Port budgets count from the mean clock arrival, so only the 5% derate
+       of the insertion delay applies. The top's insertion delay is held to
+       300 ps at SS.
+     - top port slack after the clock tree at SS and FF
+   * - S1
+     - The plan clocked the macros 40 ps after their registers, which moves
+       the hold miss from 23 ps to 63 ps.
+     - high
+     - The macros are clocked about 40 ps before their registers, and the
+       offset is charged to P2's setup budget.
+     - partition hold at FF after the clock tree
+   * - S2
+     - The split target depended on whether a table's sweep had finished,
+       which the control processor cannot see.
+     - high
+     - The target is the lowest-numbered disabled table, from the directory
+       alone. An unfinished sweep of it is completed first.
+     - bench ``split_choice``
+   * - S3
+     - One split of hundreds of moves could wrap the 9-bit version, so one
+       handle named two rules.
+     - medium
+     - A split moves only the rules of one bucket, so a packet steps the
+       version at most 7 times, and four credits keep fewer than 32 steps
+       unreported.
+     - bench ``version_r3`` (steps per packet from the reports)
+   * - S4
+     - Configuration results had no output slot and no mark to tell them
+       from lookup results.
+     - high
+     - A report token books its own launch slot, and a report has ``hit`` = 0
+       with bit 8 of the priority field set, which no lookup produces.
+     - bench ``reports``

@@ -1,0 +1,243 @@
+Specification of stevia-cls
+===========================
+
+stevia-cls classifies IPv4 five-tuples against up to 8,192 rules and returns
+the highest-priority match at a fixed latency, one lookup in every cycle at
+1.06 GHz. The chip carries two instances, one per direction, and each serves
+2x200GbE at minimum packet size (595 Mpps) with headroom for recirculation.
+This document covers one instance. What is seen at the ports and at the
+partition boundary, with the exact update algorithm, is in the interface
+specification (Interface of stevia-cls).
+
+Rules sit in eight relaxed-tuple hash tables, one per partition. A table's
+mask is shorter than the prefixes of the rules that it holds, so one hash of
+the masked key finds the only bucket that can hold a match. A lookup walks the
+chain of the eight partitions. Each one hashes the masked key, reads the
+512-bit bucket, compares its four 128-bit slots in parallel and passes the
+best result so far to the next partition. A partition skips its read when the
+best so far already beats its table's maximum priority.
+
+Memory release
+--------------
+
+The memory release qualified for this product withdraws ``fakeram_256x128``.
+Every bucket array is therefore built from two ``fakeram_256x64`` macros per
+slot: bits 63:0 of slot ``s`` in one macro and bits 127:64 in the other. A
+partition has eight macros and the block 64. Both macros of a bucket are read
+and written in the same cycle, and the read still takes one cycle, so the
+lookup latency and throughput of the 256x128 plan stand unchanged (see
+Figures of the 256x128 plan). The release is applied at build time by a
+script that lists the installed platform's macros without the withdrawn one,
+and every flow step takes its macro views from that list. A check fails the
+build if any netlist, DEF or database names ``fakeram_256x128``.
+
+The kit's simulation model of ``fakeram_256x64`` ORs a write into the old
+word. The macro overwrites all 64 bits, so simulation uses the project's own
+model with the kit's ports, true overwrite and unknown read data in a cycle
+without a read. The rebank note records the macro map and this difference.
+
+Levels
+------
+
+=========== ================= ============================== =============
+level       module            contents                       macros
+=========== ================= ============================== =============
+partition   ``cls_partition`` one table, pipeline P1 to P5   8 ``fakeram_256x64``
+top         ``stevia_cls``    front end, queue, engine,      8 ``cls_partition``
+                              directory, result formatting
+=========== ================= ============================== =============
+
+The partition is hardened once and placed eight times at the top, with the
+north row mirrored about the x axis. Each partition learns its table number
+from the static input ``table_id``.
+
+Sizing
+------
+
+``SLOTS`` is the number of slots per bucket, planned at 4 with 3 to 5
+accepted. Only 4 gives the 64 macros of the mission (two per slot, eight
+partitions), so ``SLOTS`` = 4. Capacity is 256 buckets times 4 slots per
+table, 8,192 rules in all. The handle has 22 bits: 3 for the table, 8 for the
+bucket, 2 for the slot and 9 for the version.
+
+Pipeline and latency
+--------------------
+
+A lookup transferred in cycle ``c`` leaves in cycle ``c + 48``.
+
+============ ======= ============================================================
+stage        cycles  work
+============ ======= ============================================================
+input        1       request register beside the west pins
+decode       1       type code, lookup or configuration beat
+schedule     1       lookup or booked token, queue write
+launch       1       launch register driving partition 0
+P1 to P5     5 x 8   per partition: input register, hash and macro access,
+                     read register, slot compare, select and output register
+tail         1       register beside partition 7
+format       2       report or lookup result, version and handle
+output       1       result register beside the notch pins
+============ ======= ============================================================
+
+That is 4 + 40 + 4 = 48 cycles, 11 under the bound of 59. The chain's token
+returns leave the tail register for the update engine off the lookup path.
+
+Figures of the 256x128 plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 256x128 plan had the same pipeline, because a 256x128 macro also read in
+one cycle. Its figures, which the workload run must repeat exactly, are a
+latency of 48 cycles, 1,000 lookups in 1,000 cycles without update traffic,
+and at least 800 lookups in 1,000 cycles during a split (the engine books at
+most one launch slot in five). The specification's own limits are 59 cycles,
+1,000 and 750.
+
+Clocking
+--------
+
+One clock, ``clk``, feeds everything, and there is no crossing in functional
+operation.
+
+====== ============= ============ ==================
+mode   ``clk``       ``scan_en``  use
+====== ============= ============ ==================
+func   943 ps        0            lookup and update
+shift  10 ns         1            scan shift
+====== ============= ============ ==================
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes. Setup is
+signed off at SS (0.63 V, 100 C) and hold at FF, with 5% on-chip variation on
+cells and nets, early and late. The macros have a typical view only, so they
+carry 10%.
+
+Stage budgets at SS
+~~~~~~~~~~~~~~~~~~~
+
+After 28 ps of uncertainty, 915 ps of the period remain. The macro's view
+gives 218 ps from clock to read data and 50 ps of setup and hold on every
+input, which become 240 ps and 55 ps with the 10% derate.
+
+A register beside a macro launches at 0 and, at FF, its output changes about
+40 ps later. The macro needs stable inputs until 55 + 8 = 63 ps after its own
+clock, so with equal clocks every address, enable and write-data pin would be
+23 ps short of hold. We therefore clock the macros about 40 ps before the
+registers that feed them, on a branch of their own. The hold margin becomes
+about 17 ps before on-chip variation, and the logic of P2 (the hash and the
+skip compare) adds to it. Clocking the macros later would make the miss
+worse, 63 ps instead of 23.
+
+============ ============================================================ ==========
+stage        budget                                                       logic
+============ ============================================================ ==========
+P2           915 - 55 (macro setup) - 40 (macro clock early)              820 ps
+P3           915 + 40 - 240 (read) - 30 (register setup)                  685 ps
+P4, P5       915 - 50 (clock to output) - 30 (setup)                      835 ps
+============ ============================================================ ==========
+
+P2 holds the mask, an XOR tree of 13 bytes to 8 bits, the 9-bit skip compare
+and the fan-out of address and chip enable to eight macros. P3 holds only the
+wire from the macro pins to the read register beside them. P4 holds four
+104-bit masked comparators or, for a writing token, the sorted insert or the
+delete of one slot.
+
+Ports
+~~~~~
+
+Requests have 425 ps of outside delay (the parser, west edge) and results
+330 ps (the action stage, notch edge). ``req_ready`` is given the request
+channel's 425 ps, because the parser spends that share of the cycle on it.
+Ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF, and every
+port is registered next to its pins. Port budgets count from the mean clock
+arrival at the registers, so the top's insertion delay costs the ports only
+its 5% derate. The top's insertion delay is held to 300 ps at SS, and the
+port registers of both channels stay within the sign-off window of the mean
+arrival (5% of the period or 30 ps).
+
+Between partitions a word leaves a ``dn_*`` register and enters the next
+partition's ``up_*`` register, so the whole period serves the wire across a
+channel. The partition's own constraints give each side of the boundary a
+share of it.
+
+Reset
+~~~~~
+
+``rst_n`` is synchronous. The port registers sample it directly, a reset
+register and a short register tree carry it to the rest of the top, and each
+partition registers it once more. The exact cycles are in the interface
+specification (Reset). The minimum reset is 4 cycles, which covers the two
+register stages between the pin and a partition's logic, and every pipeline
+valid bit is cleared in that time.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Full scan uses ``SDFH`` flip-flops with ``scan_en``. Each partition has four
+chains, and the top strings its own flip-flops and the four chains of
+partition ``k`` into top-level chain ``k``, so the top has eight chains.
+Clock gates are ``ICG`` cells behind a wrapper, with their test enable on
+``scan_en``. The read-data, key and write-data registers are gated on their
+valid bits.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is a rectangle of about 110 x 140 um at 52% starting
+utilization, routed on M1 to M6 with its supply pins on M6. The macros
+(16.72 x 42.0 um, pins on M4 along one long edge) stand in two rows of four
+along the south edge. In each row the two slots' macro pairs face each other
+across a 20 um channel that holds that slot's read register and comparator,
+and the two inner macros sit back to back. The hash, skip compare, select
+and port registers fill the band along the north edge, with every ``up_*``
+pin on the west half and every ``dn_*`` pin on the east half. The chip-enable
+driver sits at the centre of that band, about equally far from the eight
+macros.
+
+Top
+~~~
+
+The top is an L: a 2:1 bounding box of about 692 x 346 um with the northeast
+quarter notched for the action stage. Eight partitions and the top region sit
+in two rows with channels of at most 12 um.
+
+================================== ==================
+south row, west to east            north row, west to east
+================================== ==================
+top region (front end, engine)     P0
+P1                                 P2
+P3                                 P4
+P5, P6, P7, east of the inner      notch
+corner
+================================== ==================
+
+The north row is mirrored, so both rows face each other across the middle
+channel with their ``up_*`` and ``dn_*`` pins. The chain zigzags across that
+channel from P0 to P4, wraps the inner corner from P4 to P5 and runs east
+along the long arm. Requests enter on the west edge into the top region.
+Result formatting sits in the band between P7 and the notch, and ``res_*``
+leaves on the notch's south-facing edge. The band above the north row is
+about 58 um high, which the outline's proportions force.
+
+Top signals use M1 to M7, and M7 runs over the partitions. The top's supply
+grid is on M8 and M9 and meets the partitions' M6 pins through stacked vias.
+
+Power and IR drop
+-----------------
+
+Static IR drop is held within 2.5% per rail, shared as 1.0% inside a
+partition and 1.5% at the top, because the drops of the two levels add. At
+the typical corner's 0.7 V that is 7 mV and 10.5 mV. Each ``fakeram_256x64``
+is taken at 4 mW, reading every cycle.
+
+A partition is estimated at about 50 mW, so the block draws about 0.43 W over
+the L's 0.18 mm2, about 2.4 W/mm2. The top is fed from a bump array with the
+VDD and VSS bumps each on a 40 um square grid, offset by half a pitch, with
+pads 16 um wide over the M9 straps. At 1.6 W/mm2 and 50 um a rail's drop in
+M9 was about 1.3% with the source spread over the pad, and the drop grows
+with the current density and the square of the pitch, so 40 um at 2.4 W/mm2
+gives about 1.2%, inside the top's 1.5%. Sign-off is given these bump
+positions as the top's power sources.
+
+SLVT cells stay under 25% of the cells at each level.
