@@ -153,7 +153,7 @@ module cls_update_engine
   // queue head
   assign head_tag = head_data[119:104];
   assign header_matches = header_pending && (head_tag == header_tag);
-  assign lengths_legal = (header_bits[23:18] <= 6'd32) && (header_bits[17:12] <= 6'd32);
+  assign lengths_legal = (header_bits[SRC_LEN_LSB +: LEN_BITS] <= 6'd32) && (header_bits[DST_LEN_LSB +: LEN_BITS] <= 6'd32);
   assign queue_pop = (state == IDLE) && queue_valid;
 
   // returns
@@ -518,7 +518,6 @@ module cls_update_engine
           state <= DEST_HASH;
         end
       end
-
       default: begin
         state <= IDLE;
       end
