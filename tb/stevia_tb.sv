@@ -1,0 +1,1084 @@
+// Self-checking top-level testbench of stevia-cls
+`timescale 1ns/1ps
+
+module stevia_tb;
+  import cls_model::*;
+
+  localparam int LATENCY = 48;
+  localparam int CREDITS = 4;
+  localparam int MAX_ERRORS = 20;
+  localparam int REPORT_TIMEOUT = 3000;
+
+  logic clk;
+  logic rst_n;
+  logic req_valid;
+  logic [127:0] req_data;
+  logic scan_en;
+  logic [7:0] scan_in;
+  wire req_ready;
+  wire res_valid;
+  wire [47:0] res_data;
+  wire [7:0] scan_out;
+
+  stevia_cls dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_data(req_data),
+    .res_valid(res_valid),
+    .res_data(res_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // clock
+  real period_ns;
+  real low_ns;
+  real high_ns;
+
+  initial begin
+    clk = 1'b0;
+    period_ns = 0.943;
+    if ($value$plusargs("period_ns=%f", period_ns)) $display("clock period %0.3f ns", period_ns);
+    low_ns = $floor(period_ns * 500.0) / 1000.0;
+    high_ns = period_ns - low_ns;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // scoreboard entries
+  typedef struct packed {
+    int cycle;
+    logic [15:0] tag;
+    logic [103:0] key;
+    int low_version;
+    int high_version;
+    int high_item;
+  } lookup_entry_t;
+
+  typedef struct packed {
+    report_t report;
+    int cycle;
+    int lookups_at_key;
+    logic has_header;
+    int beats;
+  } report_entry_t;
+
+  typedef struct packed {
+    logic [15:0] tag;
+    logic [7:0] status;
+    logic [12:0] location;
+    int key_cycle;
+    int cycle;
+    int lookups;
+  } received_t;
+
+  typedef struct packed {
+    logic [127:0] data;
+    int gap;
+    logic header;
+  } beat_t;
+
+  cls_reference model;
+  string test_name;
+  bit verbose;
+
+  lookup_entry_t lookups [$];
+  report_entry_t reports [$];
+  received_t received [$];
+  int item_versions [$];
+  beat_t config_beats [$];
+  logic [127:0] focus [$];
+
+  // monitor state
+  int cycle;
+  int errors;
+  int watchdog_cycles;
+  bit started;
+  bit in_reset;
+  int reset_edge;
+  int release_edge;
+  int resets_seen;
+  int h4_kind;
+  bit split_after_reset;
+  int known_version;
+  int last_lookup_version;
+  bit report_seen;
+  logic [8:0] last_report_version;
+  int lookups_accepted;
+  int lookups_checked;
+  int hits_checked;
+  int reports_received;
+  int max_latency;
+  int headers_queued;
+  int headers_in_flight;
+  int max_steps;
+
+  // booking pattern of req_ready
+  bit check_booking;
+  bit previous_ready;
+  int low_run;
+  int high_run;
+  int last_low_run;
+  int longest_low_run;
+  int single_lows;
+  int unreported_beats;
+  int queue_full_until;
+  bit run_exempt;
+
+  // driver state
+  bit lookup_stream;
+  bit offer_valid;
+  bit offer_config;
+  logic [127:0] offer_data;
+  int lookups_before_config;
+  logic [15:0] lookup_tag;
+  logic [15:0] next_tag;
+  logic [15:0] last_tag;
+
+  initial begin
+    model = new();
+    rst_n = 1'b0;
+    req_valid = 1'b0;
+    req_data = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    cycle = -1;
+    errors = 0;
+    watchdog_cycles = 20000;
+    started = 0;
+    in_reset = 0;
+    reset_edge = 0;
+    release_edge = 0;
+    resets_seen = 0;
+    h4_kind = -1;
+    split_after_reset = 0;
+    known_version = 0;
+    last_lookup_version = 0;
+    report_seen = 0;
+    last_report_version = '0;
+    lookups_accepted = 0;
+    lookups_checked = 0;
+    hits_checked = 0;
+    reports_received = 0;
+    max_latency = 0;
+    headers_queued = 0;
+    headers_in_flight = 0;
+    max_steps = 0;
+    check_booking = 1;
+    previous_ready = 1;
+    low_run = 0;
+    high_run = 0;
+    last_low_run = 0;
+    longest_low_run = 0;
+    single_lows = 0;
+    unreported_beats = 0;
+    queue_full_until = -1;
+    run_exempt = 0;
+    lookup_stream = 0;
+    offer_valid = 0;
+    offer_config = 0;
+    offer_data = '0;
+    lookups_before_config = 0;
+    lookup_tag = 16'h8000;
+    next_tag = 16'h0001;
+    last_tag = '0;
+  end
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("MISMATCH cycle %0d: %s", cycle, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL after %0d mismatches", errors);
+      $finish;
+    end
+  endfunction
+
+  // rule and beat construction
+  function automatic logic [31:0] ip(input int a, input int b, input int c, input int d);
+    return {a[7:0], b[7:0], c[7:0], d[7:0]};
+  endfunction
+
+  function automatic logic [127:0] rule(input logic [31:0] src, input int src_len, input logic [31:0] dst,
+                                        input int dst_len, input int src_port, input int dst_port,
+                                        input int proto, input logic [2:0] wildcards, input int priority_value);
+    return make_rule(src, src_len[5:0], dst, dst_len[5:0], src_port[15:0], dst_port[15:0], proto[7:0],
+                     wildcards, priority_value[8:0]);
+  endfunction
+
+  function automatic logic [127:0] random_beat();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  function automatic logic [127:0] header_beat(input logic [3:0] opcode, input logic [15:0] tag,
+                                               input logic [127:0] rule_bits);
+    logic [127:0] beat;
+    beat = random_beat();
+    beat[127:120] = TYPE_HEADER;
+    beat[119:116] = opcode;
+    beat[115:100] = tag;
+    beat[99:76] = rule_bits[23:0];
+    return beat;
+  endfunction
+
+  function automatic logic [127:0] key_beat(input logic [15:0] tag, input logic [127:0] rule_bits);
+    return {TYPE_KEY, tag, rule_bits[127:24]};
+  endfunction
+
+  // a key that the rule matches, with random bits where the rule does not look
+  function automatic logic [103:0] key_for(input logic [127:0] rule_bits);
+    logic [103:0] key;
+    logic [31:0] keep;
+    key = {$urandom, $urandom, $urandom, $urandom};
+    keep = address_mask(rule_bits[23:18]);
+    key[103:72] = (rule_bits[127:96] & keep) | (key[103:72] & ~keep);
+    keep = address_mask(rule_bits[17:12]);
+    key[71:40] = (rule_bits[95:64] & keep) | (key[71:40] & ~keep);
+    if (!rule_bits[11]) key[39:24] = rule_bits[63:48];
+    if (!rule_bits[10]) key[23:8] = rule_bits[47:32];
+    if (!rule_bits[9]) key[7:0] = rule_bits[31:24];
+    return key;
+  endfunction
+
+  function automatic logic [103:0] lookup_key();
+    logic [103:0] key;
+    int choice;
+    int flipped;
+    choice = $urandom_range(0, 99);
+    flipped = $urandom_range(72, 103);
+    if (focus.size() > 0 && choice < 75) begin
+      key = key_for(focus[$urandom_range(0, focus.size() - 1)]);
+      if (choice < 8) key[flipped] = ~key[flipped];
+    end else if (focus.size() > 0 && choice < 90) begin
+      key = key_for(focus[$urandom_range(0, focus.size() - 1)]);
+      key[39:0] = {$urandom, $urandom};
+    end else begin
+      key = {$urandom, $urandom, $urandom, $urandom};
+    end
+    return key;
+  endfunction
+
+  // version window of a lookup, resolved when its result arrives
+  function automatic int high_version(input lookup_entry_t entry);
+    if (entry.high_item < 0) return entry.high_version;
+    if (entry.high_item < item_versions.size()) return item_versions[entry.high_item];
+    return model.version;
+  endfunction
+
+  function automatic void check_lookup(input lookup_entry_t entry, input logic [47:0] data);
+    int low;
+    int high;
+    int seen;
+    answer_t answer;
+    low = entry.low_version;
+    high = high_version(entry);
+    seen = low + ((int'(data[21:13]) - low) & (VERSIONS - 1));
+    lookups_checked++;
+    if (data[47:32] !== entry.tag) begin
+      fail($sformatf("lookup from cycle %0d: tag %h, expected %h", entry.cycle, data[47:32], entry.tag));
+      return;
+    end
+    if (seen > high) begin
+      fail($sformatf("lookup %h from cycle %0d: version %0d outside %0d..%0d", entry.tag, entry.cycle,
+                     data[21:13], low % VERSIONS, high % VERSIONS));
+      return;
+    end
+    if (seen < last_lookup_version)
+      fail($sformatf("lookup %h: version %0d after a lookup that saw %0d", entry.tag, seen, last_lookup_version));
+    last_lookup_version = seen;
+    answer = model.lookup(entry.key, seen);
+    if (answer.hit) hits_checked++;
+    if (data[31] !== answer.hit || data[30:22] !== answer.priority_value || data[12:0] !== answer.location)
+      fail($sformatf("lookup %h from cycle %0d at version %0d: hit %0d priority %0d at %0d/%0d/%0d, expected hit %0d priority %0d at %0d/%0d/%0d",
+                     entry.tag, entry.cycle, seen, data[31], data[30:22], data[12:10], data[9:2], data[1:0],
+                     answer.hit, answer.priority_value, answer.location[12:10], answer.location[9:2],
+                     answer.location[1:0]));
+  endfunction
+
+  function automatic void check_report(input logic [47:0] data);
+    report_entry_t entry;
+    received_t record;
+    if (reports.size() == 0) begin
+      fail($sformatf("report %h with no packet outstanding", data));
+      return;
+    end
+    entry = reports.pop_front();
+    reports_received++;
+    if (entry.has_header && headers_in_flight > 0) headers_in_flight--;
+    unreported_beats -= entry.beats;
+    if (lookups.size() > 0 && lookups[0].cycle < entry.cycle)
+      fail($sformatf("report %h left before the lookup %h of cycle %0d, which came before its key beat",
+                     entry.report.tag, lookups[0].tag, lookups[0].cycle));
+    if (data[47:32] !== entry.report.tag || data[29:22] !== entry.report.status ||
+        data[21:13] !== entry.report.version[8:0] || data[12:0] !== entry.report.location)
+      fail($sformatf("report: tag %h status %h version %0d location %0d/%0d/%0d, expected tag %h status %h version %0d location %0d/%0d/%0d",
+                     data[47:32], data[29:22], data[21:13], data[12:10], data[9:2], data[1:0],
+                     entry.report.tag, entry.report.status, entry.report.version % VERSIONS,
+                     entry.report.location[12:10], entry.report.location[9:2], entry.report.location[1:0]));
+    if (report_seen && ((data[21:13] - last_report_version) & 9'h1FF) > 9'd7)
+      fail($sformatf("report %h: version stepped from %0d to %0d within one packet", data[47:32],
+                     last_report_version, data[21:13]));
+    if (entry.report.steps > max_steps) max_steps = entry.report.steps;
+    if (entry.report.status[4] && !split_after_reset) begin
+      split_after_reset = 1;
+      if (cycle < release_edge + 8 + 5 * (BUCKETS - 1))
+        fail($sformatf("first split after reset reported in cycle %0d, before table 0 can be swept", cycle));
+    end
+    report_seen = 1;
+    last_report_version = data[21:13];
+    known_version = entry.report.version;
+    if (verbose)
+      $display("cycle %0d: report %h status %h version %0d location %0d/%0d/%0d, key beat in cycle %0d", cycle,
+               data[47:32], data[29:22], data[21:13], data[12:10], data[9:2], data[1:0], entry.cycle);
+    record.tag = entry.report.tag;
+    record.status = entry.report.status;
+    record.location = entry.report.location;
+    record.key_cycle = entry.cycle;
+    record.cycle = cycle;
+    record.lookups = lookups_accepted - entry.lookups_at_key;
+    received.push_back(record);
+  endfunction
+
+  // everything in flight is dropped at the first edge that samples reset
+  function automatic void enter_reset();
+    started = 1;
+    in_reset = 1;
+    reset_edge = cycle + 1;
+    resets_seen++;
+    model.reset();
+    lookups.delete();
+    reports.delete();
+    item_versions.delete();
+    headers_in_flight = 0;
+    unreported_beats = 0;
+    queue_full_until = -1;
+    known_version = 0;
+    last_lookup_version = 0;
+    report_seen = 0;
+    split_after_reset = 0;
+    single_lows = 0;
+    h4_kind = -1;
+  endfunction
+
+  function automatic void take_transfer();
+    lookup_entry_t entry;
+    report_entry_t pending;
+    report_t report;
+    bit header_before;
+    if (req_data[127:120] == TYPE_LOOKUP) begin
+      entry.cycle = cycle;
+      entry.tag = req_data[119:104];
+      entry.key = req_data[103:0];
+      entry.low_version = known_version;
+      entry.high_version = model.version;
+      entry.high_item = model.header_pending ? item_versions.size() : -1;
+      lookups.push_back(entry);
+      lookups_accepted++;
+      return;
+    end
+    header_before = model.header_pending;
+    if (req_data[127:120] == TYPE_HEADER) headers_in_flight++;
+    unreported_beats++;
+    if (model.take_beat(req_data, report)) begin
+      pending.report = report;
+      pending.cycle = cycle;
+      pending.lookups_at_key = lookups_accepted;
+      pending.has_header = (req_data[127:120] == TYPE_HEADER) || (req_data[127:120] == TYPE_KEY && header_before);
+      pending.beats = (req_data[127:120] == TYPE_HEADER) ? 1 : (req_data[127:120] == TYPE_KEY && header_before) ? 2 : 1;
+      reports.push_back(pending);
+      item_versions.push_back(report.version);
+    end
+  endfunction
+
+  function automatic void check_ready();
+    bit reset_window;
+    bit ready_window;
+    reset_window = cycle >= reset_edge && (in_reset || cycle <= release_edge + 3);
+    ready_window = !in_reset && cycle >= release_edge + 4 && cycle <= release_edge + 7;
+    if (reset_window && req_ready !== 1'b0)
+      fail($sformatf("req_ready is %b in the reset window (reset edge %0d, release edge %0d)", req_ready, reset_edge,
+                     release_edge));
+    if (ready_window && req_ready !== 1'b1)
+      fail($sformatf("req_ready is %b in cycle H+%0d", req_ready, cycle - release_edge));
+    if (req_ready !== 1'b0 && req_ready !== 1'b1) fail("req_ready is unknown");
+    if (reset_window || ready_window) begin
+      previous_ready = 1;
+      low_run = 0;
+      high_run = 0;
+      last_low_run = 0;
+      return;
+    end
+
+    // A booked token of cost k holds req_ready low for k cycles and books
+    // nothing for the next 4k. A run in which the configuration queue may
+    // have been full (8 beats or more not yet reported) is not judged.
+    if (unreported_beats >= 8) queue_full_until = cycle + 4;
+    if (req_ready === 1'b0) begin
+      if (previous_ready) run_exempt = !check_booking || cycle <= queue_full_until;
+      if (cycle <= queue_full_until) run_exempt = 1;
+      if (previous_ready && !run_exempt && high_run < 4 * last_low_run)
+        fail($sformatf("req_ready low again after %0d cycles behind a booking of %0d", high_run, last_low_run));
+      low_run++;
+      if (low_run > longest_low_run) longest_low_run = low_run;
+    end else begin
+      if (!previous_ready) begin
+        if (!run_exempt && low_run != 1 && low_run != 4)
+          fail($sformatf("req_ready was low for %0d cycles", low_run));
+        last_low_run = run_exempt ? 0 : low_run;
+        if (low_run == 1) single_lows++;
+        high_run = 0;
+      end
+      high_run++;
+      low_run = 0;
+    end
+    previous_ready = (req_ready === 1'b1);
+  endfunction
+
+  function automatic void check_results();
+    bit due;
+    lookup_entry_t entry;
+    due = lookups.size() > 0 && lookups[0].cycle + LATENCY == cycle;
+    if (res_valid !== 1'b0 && res_valid !== 1'b1) begin
+      fail("res_valid is unknown");
+      return;
+    end
+    if (res_valid === 1'b0) begin
+      if (due) fail($sformatf("no result for lookup %h, %0d cycles after its transfer", lookups[0].tag, LATENCY));
+      return;
+    end
+    if ($isunknown(res_data)) fail($sformatf("res_data %h has unknown bits", res_data));
+    if (res_data[31] === 1'b0 && res_data[30] === 1'b1) begin
+      if (due) fail($sformatf("report %h displaced the result of lookup %h", res_data, lookups[0].tag));
+      check_report(res_data);
+      return;
+    end
+    if (lookups.size() == 0) begin
+      fail($sformatf("lookup result %h with no lookup in flight", res_data));
+      return;
+    end
+    entry = lookups.pop_front();
+    if (cycle - entry.cycle > max_latency) max_latency = cycle - entry.cycle;
+    if (cycle - entry.cycle != LATENCY)
+      fail($sformatf("lookup %h transferred in cycle %0d came back after %0d cycles", entry.tag, entry.cycle,
+                     cycle - entry.cycle));
+    check_lookup(entry, res_data);
+  endfunction
+
+  // one observed cycle, judged from the first reset on
+  function automatic void observe();
+    bit transfer;
+    if (!started) begin
+      if (rst_n === 1'b0) enter_reset();
+      return;
+    end
+    check_ready();
+    transfer = req_valid && rst_n === 1'b1 && req_ready === 1'b1;
+    if (transfer) begin
+      if (cycle == release_edge + 4) h4_kind = offer_config;
+      take_transfer();
+      if (offer_config) begin
+        lookups_before_config = config_beats[0].gap;
+        void'(config_beats.pop_front());
+      end else if (lookups_before_config > 0) begin
+        lookups_before_config--;
+      end
+      offer_valid = 0;
+    end
+    check_results();
+    if (reports.size() > 0 && cycle - reports[0].cycle > REPORT_TIMEOUT)
+      fail($sformatf("no report for packet %h within %0d cycles", reports[0].report.tag, REPORT_TIMEOUT));
+    if (rst_n === 1'b0 && !in_reset) begin
+      enter_reset();
+    end else if (rst_n === 1'b1 && in_reset) begin
+      in_reset = 0;
+      release_edge = cycle + 1;
+    end
+  endfunction
+
+  function automatic void drive();
+    if (!offer_valid) begin
+      offer_config = 0;
+      if (config_beats.size() > 0 && lookups_before_config == 0) begin
+        offer_valid = 1;
+        offer_config = 1;
+        offer_data = config_beats[0].data;
+      end else if (lookup_stream || lookups_before_config > 0) begin
+        offer_valid = 1;
+        offer_data = {TYPE_LOOKUP, lookup_tag, lookup_key()};
+        lookup_tag++;
+      end
+    end
+    req_valid <= offer_valid;
+    req_data <= offer_valid ? offer_data : random_beat();
+  endfunction
+
+  always @(posedge clk) begin
+    observe();
+    cycle++;
+    drive();
+    if (cycle > watchdog_cycles) begin
+      $display("MISMATCH cycle %0d: watchdog", cycle);
+      $display("BENCH FAIL watchdog after %0d cycles", watchdog_cycles);
+      $finish;
+    end
+  end
+
+  initial begin
+    #(1ms);
+    $display("BENCH FAIL watchdog on simulated time");
+    $finish;
+  end
+
+  // scenario steps, all taken at falling edges
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_until(input int target);
+    while (cycle < target) @(negedge clk);
+  endtask
+
+  function automatic int outstanding();
+    int queued;
+    queued = 0;
+    foreach (config_beats[i]) if (config_beats[i].header) queued++;
+    return queued + headers_in_flight;
+  endfunction
+
+  task automatic queue_beat(input logic [127:0] data, input int gap = 0);
+    beat_t beat;
+    beat.data = data;
+    beat.gap = gap;
+    beat.header = (data[127:120] == TYPE_HEADER);
+    config_beats.push_back(beat);
+  endtask
+
+  task automatic send(input logic [3:0] opcode, input logic [127:0] rule_bits, input int gap = 0,
+                      input bit keep_credits = 1);
+    while (keep_credits && outstanding() >= CREDITS) @(negedge clk);
+    last_tag = next_tag;
+    next_tag++;
+    queue_beat(header_beat(opcode, last_tag, rule_bits), gap);
+    queue_beat(key_beat(last_tag, rule_bits));
+  endtask
+
+  task automatic insert(input logic [127:0] rule_bits, input int gap = 0);
+    send(OPCODE_INSERT, rule_bits, gap);
+    focus.push_back(rule_bits);
+  endtask
+
+  task automatic remove(input logic [127:0] rule_bits, input int gap = 0);
+    send(OPCODE_DELETE, rule_bits, gap);
+  endtask
+
+  task automatic sync(input int gap = 0);
+    send(OPCODE_SYNC, random_beat(), gap);
+  endtask
+
+  task automatic wait_quiet();
+    while (config_beats.size() > 0 || reports.size() > 0 || outstanding() > 0) @(negedge clk);
+  endtask
+
+  function automatic int find_received(input logic [15:0] tag);
+    for (int i = received.size() - 1; i >= 0; i--)
+      if (received[i].tag == tag) return i;
+    return -1;
+  endfunction
+
+  task automatic wait_report(input logic [15:0] tag);
+    while (find_received(tag) < 0) @(negedge clk);
+  endtask
+
+  function automatic void expect_status(input logic [15:0] tag, input logic [7:0] status);
+    int index;
+    index = find_received(tag);
+    if (index < 0) $display("MISMATCH cycle %0d: no report seen for %h", cycle, tag);
+    else if (received[index].status != status)
+      $display("note: packet %h reported status %h, the scenario meant %h", tag, received[index].status, status);
+  endfunction
+
+  task automatic pulse_reset(input int length);
+    rst_n = 1'b0;
+    wait_cycles(length);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic finish_run();
+    int deadline;
+    wait_quiet();
+    lookup_stream = 0;
+    deadline = cycle + 2 * LATENCY;
+    while ((lookups.size() > 0 || offer_valid) && cycle < deadline) @(negedge clk);
+    wait_cycles(8);
+    if (lookups.size() > 0) fail($sformatf("%0d lookups never got a result", lookups.size()));
+    if (reports.size() > 0) fail($sformatf("%0d reports never arrived", reports.size()));
+    $display("cycles %0d, lookups %0d (%0d hits), reports %0d, most version steps in one packet %0d",
+             cycle, lookups_checked, hits_checked, reports_received, max_steps);
+    if (max_steps > 7) fail($sformatf("model took %0d version steps for one packet", max_steps));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL with %0d mismatches", errors);
+    $finish;
+  endtask
+
+  // workload: every table in use, one split with packets queued behind it
+  task automatic run_workload();
+    logic [127:0] first_rule;
+    logic [127:0] general [10];
+    logic [127:0] crowd [5];
+    logic [127:0] shapes [6];
+    logic [127:0] spare [4];
+    logic [15:0] split_tag;
+    int split_index;
+    int split_rate;
+    int window_lookups;
+    watchdog_cycles = 17000;
+    lookup_stream = 1;
+    pulse_reset(8);
+
+    first_rule = rule(ip(10, 0, 0, 0), 8, ip(20, 0, 0, 0), 8, 1000, 80, 6, 3'b000, 100);
+    insert(first_rule);
+    for (int i = 0; i < 10; i++) begin
+      general[i] = rule(ip(10, 1 + i, 7 * i, 0), 24, ip(20, 3 * i, 0, 0), 16, 1000 + i, 80 + i % 2, 6, 3'b000,
+                        20 + 7 * i);
+      if (i < 8) insert(general[i], i % 3);
+    end
+    remove(general[2]);
+    remove(general[5], 2);
+    sync(1);
+
+    // a full bucket in table 0, overflowed once table 1 is swept
+    for (int i = 0; i < 5; i++)
+      crowd[i] = rule(ip(10, 1, i + 1, 0), 24, ip(20, 5, 0, 0), 16, 2000, 443, 6, 3'b000, 50 + 10 * (i % 3));
+    for (int i = 0; i < 4; i++) insert(crowd[i], i % 2);
+    wait_quiet();
+    wait_until(2800);
+    insert(crowd[4]);
+    split_tag = last_tag;
+    sync();
+    insert(general[8], 1);
+    remove(general[0]);
+    wait_report(split_tag);
+
+    // one table per mask shape, each split waiting for its sweep
+    shapes[0] = rule(ip(30, 1, 0, 0), 16, ip(40, 0, 0, 0), 8, 0, 22, 6, 3'b100, 200);
+    shapes[1] = rule(ip(64, 0, 0, 0), 4, ip(20, 0, 0, 0), 8, 3000, 25, 6, 3'b000, 150);
+    shapes[2] = rule(ip(10, 9, 0, 0), 16, ip(20, 9, 0, 0), 16, 4000, 4001, 0, 3'b001, 120);
+    shapes[3] = rule(ip(50, 0, 0, 0), 8, ip(0, 0, 0, 0), 0, 5000, 5001, 17, 3'b000, 90);
+    shapes[4] = rule(ip(0, 0, 0, 0), 0, ip(60, 0, 0, 0), 8, 7, 0, 17, 3'b010, 60);
+    shapes[5] = rule(ip(0, 0, 0, 0), 0, ip(0, 0, 0, 0), 0, 0, 0, 0, 3'b111, 1);
+    for (int i = 0; i < 6; i++) begin
+      insert(shapes[i]);
+      insert(general[9 - i % 2] ^ {8'd0, i[7:0], 112'd0}, 1);
+      if (i == 3) remove(general[3]);
+      wait_report(last_tag);
+    end
+
+    // all tables enabled: the fifth catch-all rule finds no room
+    for (int i = 0; i < 4; i++) begin
+      spare[i] = rule(ip(0, 0, 0, 0), 0, ip(0, 0, 0, 0), 0, 0, 0, 0, 3'b111, 2 + i);
+      insert(spare[i]);
+    end
+    wait_quiet();
+    expect_status(last_tag, STATUS_NO_ROOM);
+
+    // throughput with no update traffic
+    while (high_run < 200) @(negedge clk);
+    window_lookups = lookups_accepted;
+    wait_cycles(1000);
+    window_lookups = lookups_accepted - window_lookups;
+
+    split_index = find_received(split_tag);
+    split_rate = 0;
+    if (split_index >= 0 && received[split_index].cycle > received[split_index].key_cycle)
+      split_rate = received[split_index].lookups * 1000 / (received[split_index].cycle - received[split_index].key_cycle);
+    if (split_index >= 0 && !received[split_index].status[4]) fail("the overflowing insert did not split");
+    $display("FIGURE latency_cycles %0d", max_latency);
+    $display("FIGURE lookups_per_kcycle %0d", window_lookups);
+    $display("FIGURE split_lookups_per_kcycle %0d", split_rate);
+    if (max_latency != LATENCY) fail($sformatf("latency %0d, the plan's figure is %0d", max_latency, LATENCY));
+    if (window_lookups != 1000) fail($sformatf("%0d lookups in 1000 idle cycles", window_lookups));
+    if (split_rate < 800) fail($sformatf("%0d lookups per 1000 cycles during the split", split_rate));
+  endtask
+
+  // reset in mid traffic, then a header and a lookup in cycle H+4
+  task automatic run_reset_mid();
+    logic [127:0] rules [6];
+    watchdog_cycles = 5000;
+    lookup_stream = 1;
+    pulse_reset(8);
+    for (int i = 0; i < 6; i++)
+      rules[i] = rule(ip(10, 0, i, 0), 16 + i, ip(20, 0, 0, 0), 16, 100 + i, 200, 6, 3'b000, 30 + i);
+    insert(rules[0]);
+    insert(rules[1], 2);
+    insert(rules[2]);
+    wait_quiet();
+    sync();
+    insert(rules[3]);
+    wait_cycles(5);
+
+    config_beats.delete();
+    offer_valid = 0;
+    insert(rules[4]);
+    pulse_reset(6);
+    wait_cycles(6);
+    if (h4_kind != 1) fail("the header offered through reset was not taken in cycle H+4");
+    wait_quiet();
+    wait_cycles(200);
+
+    config_beats.delete();
+    offer_valid = 0;
+    pulse_reset(5);
+    wait_cycles(6);
+    if (h4_kind != 0) fail("no lookup taken in cycle H+4");
+    sync(1);
+    insert(rules[5]);
+    wait_cycles(150);
+  endtask
+
+  // minimum reset from a random start, and again in mid traffic
+  task automatic run_reset_min_random();
+    logic [127:0] rules [4];
+    watchdog_cycles = 4000;
+    lookup_stream = 1;
+    pulse_reset(4);
+    for (int i = 0; i < 4; i++)
+      rules[i] = rule(ip(172, 16, i, 0), 24, ip(192, 168, 0, 0), 16, 53, 1024 + i, 17, 3'b000, 70 - i);
+    sync();
+    insert(rules[0]);
+    insert(rules[1], 3);
+    wait_quiet();
+    wait_cycles(100);
+    insert(rules[2]);
+    insert(rules[3]);
+    wait_cycles(30);
+    pulse_reset(4);
+    wait_cycles(6);
+    if (h4_kind < 0) fail("nothing taken in cycle H+4");
+    sync();
+    remove(rules[0]);
+    wait_cycles(100);
+  endtask
+
+  // a beat offered in every cycle around each reset, at several phases
+  task automatic run_reset_window();
+    int header_cycle;
+    watchdog_cycles = 3000;
+    lookup_stream = 1;
+    pulse_reset(5);
+    for (int i = 0; i < 10; i++) begin
+      sync(i % 3);
+      remove(rule(ip(1, 2, 3, i), 32, ip(4, 5, 6, 7), 32, i, i, i, 3'b000, i));
+      header_cycle = cycle;
+      while (config_beats.size() > 3 - i % 4) @(negedge clk);
+      wait_cycles(i % 5);
+      pulse_reset(4 + i % 3);
+      wait_cycles(40 + 11 * i);
+      if (h4_kind < 0) fail("nothing taken in cycle H+4");
+    end
+  endtask
+
+  // inserts, deletes and a split with credits kept full, at full lookup rate
+  task automatic run_booking();
+    logic [127:0] base;
+    logic [127:0] spread [12];
+    logic [127:0] crowd [5];
+    watchdog_cycles = 5000;
+    lookup_stream = 1;
+    pulse_reset(8);
+    base = rule(ip(10, 0, 0, 0), 16, ip(20, 0, 0, 0), 8, 80, 443, 6, 3'b000, 10);
+    insert(base);
+    for (int i = 0; i < 12; i++) begin
+      spread[i] = rule(ip(10, 1 + i, i, 0), 24, ip(20, i, 0, 0), 8 + i, 80, 443, 6, 3'b000, $urandom_range(1, 500));
+      insert(spread[i], $urandom_range(0, 2));
+      if (i % 3 == 2) remove(spread[i - 1], $urandom_range(0, 1));
+      if (i % 4 == 3) sync();
+    end
+    remove(spread[0] ^ 128'd1);
+    for (int i = 0; i < 5; i++)
+      crowd[i] = rule(ip(10, 20, i, 0), 24 + i, ip(20, 1, 0, 0), 16, 80, 443, 6, 3'b000, 100 + 50 * (i % 2));
+    for (int i = 0; i < 5; i++) insert(crowd[i], i % 2);
+    remove(spread[4]);
+    insert(spread[1], 1);
+    sync();
+    remove(crowd[2]);
+    insert(crowd[2] ^ {8'd0, 8'd7, 112'd0});
+    remove(spread[7]);
+    wait_quiet();
+  endtask
+
+  // one slot swept, written, deleted and written again
+  task automatic run_overwrite();
+    logic [127:0] first;
+    logic [127:0] again;
+    logic [127:0] rules [5];
+    watchdog_cycles = 5000;
+    lookup_stream = 1;
+    pulse_reset(8);
+    first = rule(ip(10, 1, 0, 0), 16, ip(20, 1, 0, 0), 16, 1, 2, 6, 3'b000, 40);
+    again = rule(ip(10, 1, 77, 5), 16, ip(20, 1, 9, 9), 16, 1, 2, 6, 3'b000, 20);
+    insert(first);
+    wait_quiet();
+    wait_cycles(60);
+    remove(first);
+    wait_cycles(20);
+    insert(again);
+    wait_quiet();
+    wait_cycles(60);
+
+    for (int i = 0; i < 5; i++)
+      rules[i] = rule(ip(10, 1, i, 1), 24 + i, ip(20, 1, 0, 0), 20, 1, 2, 6, 3'b000, 60 - 20 * (i % 3));
+    insert(rules[0]);
+    insert(rules[1]);
+    remove(rules[0]);
+    insert(rules[2]);
+    insert(rules[3]);
+    remove(again);
+    remove(rules[3]);
+    insert(rules[4]);
+    insert(rules[0]);
+    remove(rules[2]);
+    wait_quiet();
+    wait_cycles(60);
+  endtask
+
+  // lookups on every rule while a split and a merge move them
+  task automatic run_version();
+    logic [127:0] anchor;
+    logic [127:0] moving [5];
+    watchdog_cycles = 5000;
+    lookup_stream = 1;
+    pulse_reset(8);
+    anchor = rule(ip(10, 2, 0, 0), 16, ip(20, 2, 0, 0), 16, 5001, 53, 17, 3'b000, 10);
+    moving[0] = rule(ip(10, 2, 3, 0), 24, ip(20, 2, 0, 0), 16, 5000, 53, 17, 3'b000, 40);
+    moving[1] = rule(ip(10, 2, 4, 0), 24, ip(20, 2, 0, 0), 16, 5000, 53, 17, 3'b000, 40);
+    moving[2] = rule(ip(10, 2, 3, 128), 25, ip(20, 2, 0, 0), 16, 5000, 53, 17, 3'b000, 30);
+    moving[3] = rule(ip(10, 2, 3, 4), 32, ip(20, 2, 0, 0), 16, 5000, 53, 17, 3'b000, 50);
+    moving[4] = rule(ip(10, 2, 3, 0), 26, ip(20, 2, 0, 0), 16, 5000, 53, 17, 3'b000, 45);
+    insert(anchor);
+    for (int i = 0; i < 5; i++) insert(moving[i], i % 2);
+    wait_quiet();
+    expect_status(last_tag, STATUS_INSERTED | FLAG_SPLIT);
+    wait_cycles(50);
+    remove(moving[1]);
+    remove(moving[0], 1);
+    remove(moving[2]);
+    wait_quiet();
+    expect_status(last_tag, STATUS_DELETED | FLAG_DISABLED);
+    wait_cycles(60);
+  endtask
+
+  // merges into full and open buckets, and split moves that share a bucket
+  task automatic run_merge();
+    logic [127:0] anchor;
+    logic [127:0] crowd [10];
+    logic [127:0] fill [3];
+    logic [15:0] kept_tag;
+    watchdog_cycles = 12000;
+    lookup_stream = 1;
+    pulse_reset(8);
+    anchor = rule(ip(10, 3, 0, 0), 16, ip(20, 3, 0, 0), 16, 7001, 8000, 6, 3'b000, 5);
+    for (int i = 0; i < 10; i++)
+      crowd[i] = rule(ip(10, 3, 3, i), 32, ip(20, 3, 0, 0), 16, 7000, 8000, 6, 3'b000, 10 + i);
+    crowd[5] = rule(ip(10, 3, 3, 0), 24, ip(20, 3, 0, 0), 16, 7000, 8000, 6, 3'b000, 9);
+    for (int i = 0; i < 3; i++) fill[i] = rule(ip(10, 3, 5, i), 32, ip(20, 3, 0, 0), 16, 7000, 8000, 6, 3'b000, 21 + i);
+    insert(anchor);
+    for (int i = 1; i <= 5; i++) insert(crowd[i]);
+    for (int i = 0; i < 3; i++) insert(fill[i]);
+    remove(crowd[1]);
+    remove(crowd[2]);
+    remove(crowd[3]);
+    kept_tag = last_tag;
+    wait_quiet();
+    expect_status(kept_tag, STATUS_DELETED | FLAG_KEPT);
+    remove(fill[0]);
+    insert(crowd[7]);
+    insert(crowd[8]);
+    remove(fill[1]);
+    remove(crowd[8]);
+    wait_quiet();
+    expect_status(last_tag, STATUS_DELETED | FLAG_DISABLED);
+    remove(crowd[4]);
+    remove(crowd[4]);
+    wait_quiet();
+    wait_cycles(60);
+  endtask
+
+  // more packets than credits, so the queue fills and holds the channel
+  task automatic run_backpressure();
+    logic [127:0] rules [8];
+    watchdog_cycles = 4000;
+    check_booking = 0;
+    lookup_stream = 1;
+    pulse_reset(8);
+    for (int i = 0; i < 8; i++)
+      rules[i] = rule(ip(10, 5, i, 0), 24, ip(20, 5, 0, 0), 16, 300 + i % 2, 400, 6, 3'b000, 7 * i);
+    wait_cycles(20);
+    send(OPCODE_INSERT, rules[0], 0, 0);
+    focus.push_back(rules[0]);
+    for (int i = 1; i < 16; i++) begin
+      case (i % 4)
+        0: send(OPCODE_SYNC, random_beat(), i % 3, 0);
+        1: send(OPCODE_DELETE, rules[(i + 3) % 8], 0, 0);
+        default: begin
+          send(OPCODE_INSERT, rules[i % 8], i % 2, 0);
+          focus.push_back(rules[i % 8]);
+        end
+      endcase
+    end
+    wait_quiet();
+    if (longest_low_run <= 4) fail($sformatf("the queue never held the channel (longest low run %0d)", longest_low_run));
+    check_booking = 1;
+    last_low_run = 0;
+    for (int i = 0; i < 4; i++) remove(rules[i]);
+    wait_quiet();
+    wait_cycles(60);
+  endtask
+
+  // every malformed case, each followed by a good packet
+  task automatic run_malformed();
+    logic [127:0] good;
+    logic [127:0] beat;
+    logic [3:0] opcodes [4];
+    watchdog_cycles = 4000;
+    lookup_stream = 1;
+    pulse_reset(8);
+    good = rule(ip(10, 6, 0, 0), 16, ip(20, 6, 0, 0), 16, 11, 12, 6, 3'b000, 77);
+
+    // unknown type codes
+    foreach (opcodes[i]) begin
+      beat = random_beat();
+      beat[127:120] = (i == 0) ? 8'h00 : (i == 1) ? 8'hA0 : (i == 2) ? 8'hC3 : 8'hFF;
+      queue_beat(beat);
+      sync(i % 2);
+    end
+    wait_quiet();
+
+    // a key with no header
+    queue_beat(key_beat(16'h0BAD, good));
+    sync();
+    wait_quiet();
+
+    // a header behind a header
+    queue_beat(header_beat(OPCODE_INSERT, 16'h0100, good));
+    queue_beat(header_beat(OPCODE_SYNC, 16'h0101, good), 2);
+    queue_beat(key_beat(16'h0101, good));
+    wait_quiet();
+
+    // a key with another tag
+    queue_beat(header_beat(OPCODE_INSERT, 16'h0200, good), 1);
+    queue_beat(key_beat(16'h0201, good));
+    sync();
+    wait_quiet();
+
+    // opcodes outside 1 to 3
+    opcodes[0] = 4'd0;
+    opcodes[1] = 4'd4;
+    opcodes[2] = 4'd7;
+    opcodes[3] = 4'd15;
+    foreach (opcodes[i]) send(opcodes[i], good, i % 2);
+    wait_quiet();
+
+    // prefix lengths above 32
+    send(OPCODE_INSERT, {good[127:24], 6'd33, good[17:0]});
+    send(OPCODE_DELETE, {good[127:24], good[23:18], 6'd40, good[11:0]});
+    send(OPCODE_INSERT, {good[127:24], 6'd63, 6'd63, good[11:0]});
+    send(OPCODE_SYNC, {good[127:24], 6'd50, good[17:0]});
+    wait_quiet();
+
+    // the same rule, well formed, after table 0 is swept
+    insert(good, 3);
+    insert({good[127:24], 6'd32, good[17:0]});
+    remove(good, 2);
+    wait_quiet();
+    wait_cycles(60);
+  endtask
+
+  // the split takes the lowest disabled table, even one still being swept
+  task automatic run_split_choice();
+    logic [127:0] first;
+    logic [127:0] second;
+    logic [127:0] wide;
+    logic [127:0] late;
+    int merge_index;
+    int split_index;
+    watchdog_cycles = 8000;
+    lookup_stream = 1;
+    pulse_reset(8);
+    first = rule(ip(10, 4, 0, 0), 16, ip(20, 4, 0, 0), 16, 9000, 9001, 6, 3'b000, 30);
+    second = rule(ip(10, 4, 1, 0), 24, ip(20, 4, 1, 0), 24, 9000, 9002, 6, 3'b000, 31);
+    wide = rule(ip(10, 0, 0, 0), 8, ip(20, 4, 0, 0), 16, 9000, 9001, 6, 3'b000, 12);
+    late = rule(ip(10, 4, 2, 0), 24, ip(20, 4, 2, 0), 24, 0, 9003, 6, 3'b100, 40);
+    insert(first);
+    insert(second);
+    insert(wide);
+    wait_quiet();
+
+    // tables 0 and 1 enabled, table 2 swept and disabled
+    while (single_lows < 3 * BUCKETS + 40) @(negedge clk);
+    remove(second);
+    wait_report(last_tag);
+    merge_index = find_received(last_tag);
+    insert(late);
+    wait_quiet();
+    split_index = find_received(last_tag);
+    if (received[split_index].location[12:10] != 3'd0)
+      fail($sformatf("split placed the rule in table %0d", received[split_index].location[12:10]));
+    if (received[split_index].cycle - received[merge_index].cycle < 1000)
+      fail($sformatf("split into the merged table reported %0d cycles after the merge, too soon to have swept it",
+                     received[split_index].cycle - received[merge_index].cycle));
+    wait_cycles(100);
+  endtask
+
+  // many reports under full lookup traffic
+  task automatic run_reports();
+    logic [127:0] beat;
+    watchdog_cycles = 3000;
+    lookup_stream = 1;
+    pulse_reset(8);
+    for (int i = 0; i < 60; i++) begin
+      case ($urandom_range(0, 5))
+        0, 1: sync($urandom_range(0, 3));
+        2, 3: remove(rule(ip(9, 9, i, 0), 24, ip(8, 8, 0, 0), 16, i, 2 * i, 6, 3'b000, i), $urandom_range(0, 3));
+        4: begin
+          beat = random_beat();
+          beat[127:120] = TYPE_KEY;
+          queue_beat(beat);
+        end
+        default: send($urandom_range(4, 15), random_beat(), $urandom_range(0, 2));
+      endcase
+    end
+    wait_quiet();
+    wait_cycles(60);
+  endtask
+
+  initial begin
+    test_name = "workload";
+    verbose = $test$plusargs("verbose");
+    void'($value$plusargs("test=%s", test_name));
+    $display("test %s", test_name);
+    case (test_name)
+      "workload": run_workload();
+      "reset_mid": run_reset_mid();
+      "reset_min_random": run_reset_min_random();
+      "reset_window": run_reset_window();
+      "booking_r1": run_booking();
+      "overwrite_r2": run_overwrite();
+      "version_r3": run_version();
+      "merge_r4": run_merge();
+      "backpressure_r7": run_backpressure();
+      "malformed_r7": run_malformed();
+      "split_choice": run_split_choice();
+      "reports": run_reports();
+      default: begin
+        $display("BENCH FAIL unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
