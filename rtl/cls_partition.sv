@@ -96,6 +96,8 @@ module cls_partition
   // directory entry
   logic directory_valid;
   mask_t directory_mask;
+  logic [31:0] source_prefix;
+  logic [31:0] destination_prefix;
   logic [PRIO_BITS-1:0] maximum_priority;
 
   // clock gates
@@ -223,6 +225,7 @@ module cls_partition
   assign read = lookup_read | read_token | place | remove;
 
   // P2 bucket address and macro pins
+  logic [KEY_BITS-1:0] key_mask;
   logic [BUCKET_BITS-1:0] hash_bucket;
   logic [BUCKET_BITS-1:0] word_address;
   logic macro_enable;
@@ -231,7 +234,12 @@ module cls_partition
   logic [BUCKET_WIDTH-1:0] macro_write_data;
   logic [BUCKET_WIDTH-1:0] macro_read_data;
 
-  assign hash_bucket = rule_bucket(p1_word.data[RULE_BITS-1 -: KEY_BITS], directory_mask);
+  assign key_mask[103:72] = source_prefix;
+  assign key_mask[71:40] = destination_prefix;
+  assign key_mask[39:24] = {16{directory_mask.exact_src_port}};
+  assign key_mask[23:8] = {16{directory_mask.exact_dst_port}};
+  assign key_mask[7:0] = {8{directory_mask.exact_proto}};
+  assign hash_bucket = bucket_hash(p1_word.data[RULE_BITS-1 -: KEY_BITS] & key_mask);
   assign word_address = (read_token | clear_token) ? p1_word.bucket : hash_bucket;
 
   // The write of a rule token owns the macros, since the three slots behind the token are empty.
@@ -265,6 +273,14 @@ module cls_partition
       directory_mask.exact_proto <= p1_word.data[13];
       directory_mask.exact_dst_port <= p1_word.data[14];
       directory_mask.exact_src_port <= p1_word.data[15];
+    end
+  end
+
+  // The prefixes are kept decoded, which takes the decode off the path to the macros.
+  always_ff @(posedge clk) begin
+    if (directory_token) begin
+      source_prefix <= prefix_mask(p1_word.data[6:1]);
+      destination_prefix <= prefix_mask(p1_word.data[12:7]);
     end
   end
 
