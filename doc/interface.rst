@@ -192,8 +192,8 @@ packets, malformed beats and the beats in flight.
   control processor keeps to its credits, because the engine takes a
   packet's two beats out of the queue when it starts the packet.
 
-The engine books at most one slot in five. After booking a token of cost
-``k`` slots it books nothing for the next ``4 * k`` cycles. Over a long
+The engine books at most one slot in five. After it books a token of cost
+``k`` slots, its next booking comes at least ``5 * k`` cycles later. Over a long
 split or merge at least 800 lookups in every 1,000 cycles are therefore
 taken, against the 750 that the specification asks for.
 
@@ -344,6 +344,13 @@ bucket      8     bucket of read and clear
 slot        2     slot of read
 dest        3     destination table of move
 =========== ===== ==========================================================
+
+Insert and delete act in a table only while ``hit`` is still 0, the table
+is enabled and the rule is compatible with its mask. A move acts at its source
+and at its destination only while those tables are enabled, and a full
+destination bucket leaves ``hit`` at 0. A read also returns its table, bucket
+and slot in ``loc``. Every word leaves the partition with its other fields
+unchanged, a directory word included.
 
 ``table_id[2:0]`` is a static input that gives the partition its table
 number. A directory word carries ``{maximum priority[8:0], exact flags[2:0],

@@ -60,6 +60,26 @@ partitions), so ``SLOTS`` = 4. Capacity is 256 buckets times 4 slots per
 table, 8,192 rules in all. The handle has 22 bits: 3 for the table, 8 for the
 bucket, 2 for the slot and 9 for the version.
 
+The first synthesis with ``SLOTS`` = 4 (slow corner, 943 ps, before scan)
+counted far fewer cells than the plan's estimates.
+
+=========== ========== ======== =========== ===========
+level       cells      flops    plan        locked ceiling
+=========== ========== ======== =========== ===========
+partition   6,008      2,168    20,000      40,000
+top, own    7,815      3,409    16,000      32,000
+block       55,879     20,753   176,000
+=========== ========== ======== =========== ===========
+
+The partition is dominated by its read register, the four comparators and
+the bucket update, and the top by the configuration queue and the launch and
+result pipelines. ``SLOTS`` = 5 would add about a fifth to a partition and
+16 macros, and ``SLOTS`` = 3 would remove 16 macros, so neither comes nearer
+the mission of 64 macros. We keep ``SLOTS`` = 4 and correct the planned size
+to about 56,000 cells before scan and about 65,000 placed, with 64 macros.
+No function is padded or cut to reach the old figure. The macros still take
+most of a partition's area, so the outline stays near the plan's.
+
 Pipeline and latency
 --------------------
 
