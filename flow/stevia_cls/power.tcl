@@ -1,0 +1,37 @@
+# stevia_cls power grid
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails on M1 and M2 along the rows, M7 straps across them and over the
+# partitions, M8 straps across those, and M9 straps under the bump columns.
+# The M9 straps of VDD run under the bumps at x = 20, 60, ... um and those of
+# VSS half a pitch east; the offsets count from the core's corner.
+set core_box [[ord::get_db_block] getCoreArea]
+set core_x [expr {[$core_box xMin] / double($dbu)}]
+set core_y [expr {[$core_box yMin] / double($dbu)}]
+set half_pitch [expr {$bump_pitch / 2}]
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width $upper_strap_width -spacing [expr {$upper_strap_pitch / 2 - $upper_strap_width}] \
+    -pitch $upper_strap_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {$half_pitch / 2 - $strap_width}] \
+    -pitch $half_pitch -offset [expr {$half_pitch - $core_y}]
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$half_pitch - $strap_width}] \
+    -pitch $bump_pitch -offset [expr {$half_pitch - $core_x}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+# Without a wider cut pitch the M8 to M9 via arrays break the deck's spacing.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# The partitions' M6 supply pins meet the M7 straps that cross them. The
+# default V6 arrays stand too close for the deck.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+pdngen

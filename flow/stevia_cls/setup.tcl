@@ -1,0 +1,53 @@
+# stevia_cls settings by stage
+
+# partition views
+# The stage scripts read the kit and the release only, so the top reads the
+# placed partition's abstract and slow timing view here.
+set partition_master cls_partition
+set partition_views build/cls_partition/views
+read_lef $partition_views/cls_partition.lef
+read_liberty $partition_views/cls_partition_ss.lib
+
+# constraints
+set sdc_func constraints/stevia_cls.func.sdc
+set sdc_shift constraints/stevia_cls.shift.sdc
+
+# floorplan
+# Six columns of partition width in the south row, three in the north row,
+# and a die twice as wide as it is high; the margin holds the pins.
+set core_margin 2.16
+set column_channel 8.0
+set middle_channel 12.0
+set macro_halo 2.16
+set west_pin_layer M4
+set notch_pin_layer M5
+set pin_pitch 0.96
+set port_strip 10.0
+set port_group 16
+
+# power grid
+# The bumps sit on a 40 um grid for each supply, VSS half a pitch off VDD in
+# both directions, so an M9 strap runs under every bump column.
+set bump_pitch 40.0
+set bump_pad 16.0
+set strap_width 1.6
+set upper_strap_width 0.544
+set upper_strap_pitch 10.8
+
+# The kit gives M8 and M9 no resistance, which stops the grid analysis. These
+# are the values of its extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# routing
+set signal_layers M2-M7
+set clock_layers M5-M7
+
+# scan
+# Chain k runs from scan_in[k] through its share of the top's flops into
+# partition k, whose four chains the RTL strings together.
+set scan_chains 8
+source flow/stevia_cls/scan.tcl
+
+# placement
+set place_density 0.65
