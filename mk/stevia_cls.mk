@@ -1,0 +1,78 @@
+# stevia_cls: the partition's views, then the top from synthesis to placement.
+# The stages are the Makefile's own pattern rules; this file adds the views
+# that the top reads in place of the partition and the checks of the top.
+
+TOP_VIEWS := $(B)/cls_partition/views
+TOP_VIEW_STAGE ?= 2_place
+TOP_VIEW_DONE := $(TOP_VIEWS)/views.done
+
+# partition views, abstract and one timing view a corner
+$(TOP_VIEWS)/views.stamp: FORCE | $(B)/cls_partition/$(TOP_VIEW_STAGE).odb
+	@$(STAMP) $@ $(B)/cls_partition/$(TOP_VIEW_STAGE).def scripts/top_partition_views.tcl flow/cls_partition/setup.tcl \
+	    $(wildcard constraints/cls_partition.*.sdc) $(B)/release/macros.tcl -w "$(TOP_VIEW_STAGE)"
+
+$(TOP_VIEW_DONE): $(TOP_VIEWS)/views.stamp
+	@for corner in SS FF; do \
+	    VIEW_CORNER=$$corner VIEW_STAGE=$(TOP_VIEW_STAGE) $(PNR) scripts/top_partition_views.tcl > $(TOP_VIEWS)/views_$$corner.log 2>&1 \
+	        || { tail -n 30 $(TOP_VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	@for file in $(TOP_VIEWS)/*.new; do mv $$file $${file%.new}; done
+	@grep -h "^views:" $(TOP_VIEWS)/views_*.log
+	touch $@
+
+.PHONY: top-views
+top-views: $(TOP_VIEW_DONE)
+
+# synthesis with the partition as a black box timed by its slow view
+$(B)/stevia_cls/synth.stamp $(B)/stevia_cls/synth.v: SYNTH_ARGS_stevia_cls = blackbox=cls_partition views=$(TOP_VIEWS)/cls_partition_ss.lib
+$(B)/stevia_cls/synth.v: $(TOP_VIEW_DONE)
+
+# layout stages read the views too
+$(B)/stevia_cls/1_floorplan.odb $(B)/stevia_cls/2_place.odb: $(TOP_VIEW_DONE)
+
+.PHONY: top-synth top-floorplan top-place
+top-synth: $(B)/stevia_cls/synth.v
+top-floorplan: $(B)/stevia_cls/1_floorplan.odb
+top-place: $(B)/stevia_cls/2_place.odb
+
+# checks of the placed top
+TOP_CHECK = $(PNR) scripts/top_check_placement.tcl
+TOP_CASES := $(B)/top_check_cases
+
+.PHONY: top-check top-test-checks
+top-check: $(B)/stevia_cls/2_place.odb
+	$(call run,TOP_DEF=$(B)/stevia_cls/2_place.def TOP_WNS_REPORT=$(B)/stevia_cls/reports/place_wns.rpt $(TOP_CHECK),$(B)/stevia_cls/check.log)
+	@grep -h "^top_check:" $(B)/stevia_cls/check.log
+
+# The check must refuse a north partition that is not mirrored, a request pin
+# off the west edge and a placed slack below the limit, each for its reason.
+top-test-checks: $(B)/stevia_cls/2_place.odb
+	@mkdir -p $(TOP_CASES)
+	sed 's/^\(    - u_partition_0 cls_partition + [A-Z]* ( [0-9]* [0-9]* )\) FS ;/\1 N ;/' $(B)/stevia_cls/2_place.def > $(TOP_CASES)/unmirrored.def
+	sed '/^    - req_valid + NET req_valid /,/;$$/ s/( [0-9]* [0-9]* ) N ;/( 200016 349338 ) N ;/' $(B)/stevia_cls/2_place.def > $(TOP_CASES)/pin_moved.def
+	echo "worst slack max -60.0" > $(TOP_CASES)/slack.rpt
+	! TOP_DEF=$(TOP_CASES)/unmirrored.def TOP_WNS_REPORT=$(B)/stevia_cls/reports/place_wns.rpt $(TOP_CHECK) > $(TOP_CASES)/unmirrored.log 2>&1
+	grep -q "u_partition_0 is R0 in the north row" $(TOP_CASES)/unmirrored.log
+	! TOP_DEF=$(TOP_CASES)/pin_moved.def TOP_WNS_REPORT=$(B)/stevia_cls/reports/place_wns.rpt $(TOP_CHECK) > $(TOP_CASES)/pin_moved.log 2>&1
+	grep -q "req_valid is not on the west edge" $(TOP_CASES)/pin_moved.log
+	! TOP_DEF=$(B)/stevia_cls/2_place.def TOP_WNS_REPORT=$(TOP_CASES)/slack.rpt $(TOP_CHECK) > $(TOP_CASES)/slack.log 2>&1
+	grep -q "worst setup slack -60.0 ps" $(TOP_CASES)/slack.log
+	@echo "top-test-checks: the top's check refused all three bad inputs"
+
+# bump feed points for sign-off, written from the floorplan
+.PHONY: top-bumps
+top-bumps: $(B)/stevia_cls/1_floorplan.odb
+	$(call run,FLOW_OUT=$(B)/stevia_cls TOP_SOURCES=flow/stevia_cls/power_sources.toml $(PNR) scripts/top_bumps.tcl,$(B)/stevia_cls/bumps.log)
+	@grep -h "^bumps:" $(B)/stevia_cls/bumps.log
+
+# layout picture for the documents
+.PHONY: top-picture
+top-picture: $(B)/stevia_cls/2_place.odb
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(B)/stevia_cls/2_place.def FLOW_PICTURE=$(B)/stevia_cls/placed.png FLOW_PICTURE_WIDTH=3600 \
+	    openroad -threads $(THREADS) -no_splash -exit scripts/top_picture.tcl > $(B)/stevia_cls/picture.log 2>&1
+	convert $(B)/stevia_cls/placed.png -resize 900x -colors 64 doc/images/stevia_cls_placed.png
+
+# what CI runs of the top's layout
+.PHONY: top-ci
+top-ci: top-place top-check top-test-checks

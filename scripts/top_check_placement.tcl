@@ -1,0 +1,191 @@
+# Checks of the placed top against its floorplan rules, from a DEF
+# (TOP_DEF) and the stage's worst-slack report (TOP_WNS_REPORT)
+source flow/lib/libraries.tcl
+source flow/lib/checks.tcl
+source flow/lib/scan.tcl
+source flow/stevia_cls/setup.tcl
+source flow/stevia_cls/ports.tcl
+
+# limits
+set channel_limit 12.0
+set facing_limit 100.0
+set register_limit 30.0
+set slack_limit -47.0
+
+read_def $::env(TOP_DEF)
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc microns {value} { return [expr {$value / double($::dbu)}] }
+
+# outline
+set outline [[$block getDieAreaPolygon] getPoints]
+set die [$block getDieArea]
+set die_area [expr {double([$die dx]) * [$die dy]}]
+set polygon_area 0.0
+foreach a $outline b [concat [lrange $outline 1 end] [lrange $outline 0 0]] {
+    set polygon_area [expr {$polygon_area + double([lindex $a 0]) * [lindex $b 1] - double([lindex $b 0]) * [lindex $a 1]}]
+}
+set polygon_area [expr {abs($polygon_area) / 2}]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+if {[llength $outline] != 6} { check_failed "die has [llength $outline] corners, not the 6 of an L" }
+if {abs($polygon_area / $die_area - 0.75) > 0.02} { check_failed "die covers [format %.3f [expr {$polygon_area / $die_area}]] of its box, not three quarters" }
+if {abs($aspect - 2.0) > 0.05} { check_failed "die box is [format %.3f $aspect]:1, not 2:1" }
+
+# The notch is the corner of the box that the outline leaves out.
+set notch_x [$die xMax]
+set notch_y [$die yMax]
+foreach point $outline {
+    lassign $point x y
+    if {$x > [$die xMin] && $x < [$die xMax]} { set notch_x $x }
+    if {$y > [$die yMin] && $y < [$die yMax]} { set notch_y $y }
+}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] > $notch_x && [$box yMax] > $notch_y} { check_failed "[$inst getName] lies in the notch" }
+}
+
+# partitions: rows, mirroring and channels
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} { lappend partitions $inst }
+}
+if {[llength $partitions] != 8} { check_failed "[llength $partitions] partitions placed, not 8" }
+set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+foreach inst $partitions {
+    set box [$inst getBBox]
+    set north [expr {[$box yMin] > $middle_y - [$box dy] / 2}]
+    set expected [expr {$north ? "MX" : "R0"}]
+    if {[$inst getOrient] ne $expected} { check_failed "[$inst getName] is [$inst getOrient] in the [expr {$north ? "north" : "south"}] row, not $expected" }
+    set east ""
+    set north_gap ""
+    foreach other $partitions {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        set overlap_y [expr {min([$box yMax], [$other_box yMax]) - max([$box yMin], [$other_box yMin])}]
+        set overlap_x [expr {min([$box xMax], [$other_box xMax]) - max([$box xMin], [$other_box xMin])}]
+        if {$overlap_y > 0 && [$other_box xMin] >= [$box xMax]} {
+            set gap [expr {[$other_box xMin] - [$box xMax]}]
+            if {$east eq "" || $gap < $east} { set east $gap }
+        }
+        if {$overlap_x > 0 && [$other_box yMin] >= [$box yMax]} {
+            set gap [expr {[$other_box yMin] - [$box yMax]}]
+            if {$north_gap eq "" || $gap < $north_gap} { set north_gap $gap }
+        }
+    }
+    foreach gap [list $east $north_gap] side {east north} {
+        if {$gap ne "" && [microns $gap] > $channel_limit} { check_failed "channel of [microns $gap] um $side of [$inst getName]" }
+    }
+}
+
+# The chain's pins face each other: each partition's dn_valid lies close to
+# the next one's up_valid.
+proc iterm_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set links 0
+foreach inst $partitions {
+    set net [[$inst findITerm dn_valid] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] in $partitions && [[$iterm getMTerm] getName] eq "up_valid"} {
+            lassign [iterm_centre [$inst findITerm dn_valid]] x1 y1
+            lassign [iterm_centre $iterm] x2 y2
+            set distance [microns [expr {abs($x1 - $x2) + abs($y1 - $y2)}]]
+            if {$distance > $facing_limit} { check_failed "[$inst getName] dn_valid is $distance um from [[$iterm getInst] getName] up_valid" }
+            incr links
+        }
+    }
+}
+if {$links != [llength $partitions] - 1} { check_failed "$links links between partitions, not [expr {[llength $partitions] - 1}]" }
+
+# pins on their edges
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[string match res_* $name]} {
+        if {[$box yMax] != $notch_y || [$box xMin] < $notch_x} { check_failed "$name is not on the notch's south-facing edge" }
+    } elseif {[string match req_* $name] || $name in {clk rst_n scan_en} || [string match scan_in* $name]} {
+        if {[$box xMin] != [$die xMin]} { check_failed "$name is not on the west edge" }
+    }
+}
+
+# port registers beside their pins
+dict for {port distance} [port_register_distances {req_* res_*}] {
+    if {$distance eq ""} {
+        check_failed "$port reaches no register"
+    } elseif {$distance > $register_limit} {
+        check_failed "$port is registered [format %.1f $distance] um from its pin"
+    }
+}
+
+# scan chains: scan_in[k], top flops, partition k, scan_out[k]
+# Repairs may have put buffers into the chain, so each step looks through them.
+proc scan_loads {net} {
+    set loads {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [[$iterm getMTerm] getName]
+            set master [[$iterm getInst] getMaster]
+            if {$pin eq "SI" || $pin eq "scan_in\[0\]"} {
+                lappend loads $iterm
+            } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+                lappend nets [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+    }
+    return $loads
+}
+
+set stitched {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    set end ""
+    set length 0
+    while {$length <= [llength [$block getInsts]]} {
+        set loads [scan_loads $net]
+        if {[llength $loads] != 1} { check_failed "chain $chain goes on to [llength $loads] scan inputs after $length flops"; break }
+        set next [[lindex $loads 0] getInst]
+        if {[[$next getMaster] isBlock]} {
+            set end $next
+            break
+        }
+        lappend stitched [$next getName]
+        set net [[$next findITerm QN] getNet]
+        incr length
+    }
+    if {$end eq ""} continue
+    set net [[$end findITerm scan_out\[3\]] getNet]
+    set reaches 0
+    for {set depth 0} {$depth < 200 && $net ne "NULL" && !$reaches} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "scan_out\[$chain\]"} { set reaches 1 }
+        }
+        set buffer ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffer [$iterm getInst] }
+        }
+        if {$buffer eq ""} break
+        set net [[$buffer findITerm Y] getNet]
+    }
+    if {!$reaches} { check_failed "chain $chain: [$end getName] does not drive scan_out\[$chain\]" }
+    puts "top_check: chain $chain has $length top flops ahead of [$end getName]"
+}
+set flops [llength [scan_flops $block]]
+if {[llength [lsort -unique $stitched]] != $flops} { check_failed "[llength [lsort -unique $stitched]] of $flops scan flops are on a chain" }
+
+# placed timing
+set report [open $::env(TOP_WNS_REPORT)]
+set text [read $report]
+close $report
+if {![regexp {worst slack max (-?[0-9.]+)} $text -> slack]} {
+    check_failed "no worst slack in $::env(TOP_WNS_REPORT)"
+} elseif {$slack < $slack_limit} {
+    check_failed "worst setup slack $slack ps, below $slack_limit ps"
+}
+
+finish_checks top_check
