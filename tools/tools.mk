@@ -1,0 +1,19 @@
+# Tool commands for the Makefile and mk/*.mk. Nothing outside tools/ names
+# the tools themselves.
+
+THREADS ?= 8
+
+# synthesis: $(SYNTH) top=NAME out=DIR sdc=FILE sources=LIST [blackbox=NAMES] [views=LIBS]
+SYNTH = gatesyn tools/synth.tcl threads=$(THREADS)
+
+# place and route: $(PNR) SCRIPT, with FLOW_BLOCK and FLOW_OUT in the environment
+PNR = laypnr -threads $(THREADS) -no_splash -exit
+
+# simulation: $(SIM) -f FILES.f --top TOP --seed N
+SIM = poppy sim
+
+# equivalence: $(EQUIV_REF) writes the RTL reference, $(EQUIV) runs a job file
+EQUIV_REF = gatesyn ref
+EQUIV = eqcheck --config
+
+TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
