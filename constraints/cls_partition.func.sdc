@@ -1,0 +1,19 @@
+# cls_partition, functional mode
+
+# clock
+create_clock -name clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Scan enable is low in function, so only the capture paths are timed here.
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/cls_partition.ports.sdc
+
+# scan ports
+# In function the next scan input along the chain is deselected, so scan
+# ports only need to stay within one cycle.
+set_input_delay {*}$outside -max 0 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,36 @@
+# cls_partition ports, shared by both modes
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# The bucket macros have a typical view only, so they take twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Chain budget. A dn register of one partition feeds the up register of the
+# next one across a top channel, all on the mean clock arrival:
+#   943 period - 28 setup uncertainty = 915 ps
+#   215 inside the driving partition (clock to output, buffer to the dn pin)
+#   485 in the top channel (wire and repeaters between the two pins)
+#   215 inside the receiving partition (up pin to register, setup)
+# So each partition sees 943 - 28 - 215 = 700 ps outside on both sides.
+# Hold: the receiving partition meets hold on its own from an input that
+# changes at the clock edge (-min 0), so the driving side may assume that
+# nothing outside adds delay (-min 0).
+set chain_inputs [get_ports {up_* rst_n}]
+set_input_delay {*}$outside -max 700 $chain_inputs
+set_input_delay {*}$outside -min 0 $chain_inputs
+set_output_delay {*}$outside -max 700 [get_ports dn_*]
+set_output_delay {*}$outside -min 0 [get_ports dn_*]
+
+# table_id is tied at the top by cells next to the partition's pins.
+set_input_delay {*}$outside -max 50 [get_ports table_id*]
+set_input_delay {*}$outside -min 0 [get_ports table_id*]
