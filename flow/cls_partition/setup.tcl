@@ -1,0 +1,31 @@
+# cls_partition settings by stage
+
+# constraints
+set sdc_func constraints/cls_partition.func.sdc
+set sdc_shift constraints/cls_partition.shift.sdc
+
+# floorplan
+# Two rows of four 16.72 um macros and two 20 um channels set the core width.
+# The height gives 52% utilization on the first synthesis.
+set bucket_macro fakeram_256x64
+set slot_channel 20.0
+set core_height 137.7
+set core_margin 1.08
+set utilization_target 52
+set aspect_limit 1.3
+set macro_halo 2.16
+set pin_layer M5
+set pin_pitch 0.24
+
+# power grid
+set supply_pin_layer M6
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# scan
+set scan_chains 4
+
+# placement
+set place_density 0.62

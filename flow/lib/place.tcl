@@ -1,0 +1,46 @@
+# Placement stage: first placement, scan chains by location, timing-driven
+# placement, repair and legal placement, then the stage's checks
+set block_name $::env(FLOW_BLOCK)
+set out $::env(FLOW_OUT)
+source flow/lib/libraries.tcl
+source flow/lib/constraints.tcl
+source flow/lib/checks.tcl
+source flow/lib/scan.tcl
+source flow/lib/save.tcl
+source flow/$block_name/setup.tcl
+
+read_db $out/1_floorplan.odb
+read_constraints $sdc_func
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL*}
+
+# A first placement gives the flops the places that order the chains.
+global_placement -density $place_density
+stitch_scan_chains $scan_chains 5.0
+
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+
+# Scan enable reaches every flop; a fan-out limit gives it a buffer tree.
+set_max_fanout 24 [current_design]
+repair_design
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+file mkdir $out/reports
+report_worst_slack -max -digits 1 > $out/reports/place_wns.rpt
+report_tns -digits 1 >> $out/reports/place_wns.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $out/reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $out/reports/place_hold.rpt
+report_design_area > $out/reports/place_area.rpt
+puts "place: worst slack [format %.1f [worst_slack -max]] ps, total negative [format %.1f [total_negative_slack -max]] ps"
+
+check_constraints func
+check_macros
+check_supplies {VDD VSS}
+save_stage 2_place
+finish_checks place
