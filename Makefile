@@ -84,8 +84,13 @@ check-withdrawn: $(B)/$(PARTITION)/2_place.odb
 .PHONY: test-checks
 test-checks: $(B)/release/macros.tcl
 	! scripts/check_withdrawn.sh $(B)/release tests/cases/withdrawn_macro
-	! tclsh scripts/check_floorplan.tcl tests/cases/floorplan_bad/setup.tcl tests/cases/floorplan_bad/placed.def tests/cases/floorplan_bad/synth.v
-	@echo "test-checks: both checks refused their bad inputs"
+	! tclsh scripts/check_floorplan.tcl flow/$(PARTITION)/setup.tcl tests/cases/floorplan_bad/placed.def \
+	    tests/cases/floorplan_bad/synth.v > $(B)/release/floorplan_bad.log
+	grep -q "expected MY R0 MY R0" $(B)/release/floorplan_bad.log
+	grep -q "dn_valid is not on the east half" $(B)/release/floorplan_bad.log
+	grep -q "chain 2 stops" $(B)/release/floorplan_bad.log
+	grep -q "SLVT is 100.0% of cells after placement" $(B)/release/floorplan_bad.log
+	@echo "test-checks: both checks refused their bad inputs for the expected reasons"
 
 # layout picture for the documents
 .PHONY: picture

@@ -1,0 +1,325 @@
+#!/usr/bin/env tclsh
+# usage: check_floorplan.tcl SETUP.tcl PLACED.def SYNTH.v
+# Holds a placed partition and its flow settings to the floorplan and scan
+# targets. Every failure is printed, and any one ends with exit 1.
+
+if {[llength $argv] != 3} {
+    puts stderr "usage: check_floorplan.tcl SETUP.tcl PLACED.def SYNTH.v"
+    exit 2
+}
+lassign $argv setup_file def_file netlist_file
+
+set failures 0
+proc fail {text} {
+    global failures
+    puts "FAIL: $text"
+    incr failures
+}
+proc pass {text} { puts "ok: $text" }
+
+proc read_text {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+# flow settings
+source $setup_file
+set platform $env(FLOW_HOME)/platforms/asap7
+source build/release/macros.tcl
+set slvt_limit 25.0
+set top_layer M6
+set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+
+# cell sizes from LEF
+set cell_lefs [lmap vt {R L SL} { file join $platform lef asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+foreach lef [concat $cell_lefs $release_lefs] {
+    set name ""
+    foreach line [split [read_text $lef] \n] {
+        if {[regexp {^\s*MACRO\s+(\S+)} $line -> name]} continue
+        if {$name ne "" && [regexp {^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)} $line -> width height]} {
+            set size($name) [list $width $height]
+        }
+    }
+}
+
+# DEF sections
+set def [read_text $def_file]
+if {![regexp {UNITS DISTANCE MICRONS (\d+)} $def -> dbu]} { puts stderr "check_floorplan: no UNITS in $def_file"; exit 1 }
+if {![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $def -> die_x0 die_y0 die_x1 die_y1]} {
+    puts stderr "check_floorplan: no DIEAREA in $def_file"
+    exit 1
+}
+proc section {def name} {
+    set first [string first "\n$name " $def]
+    set last [string first "\nEND $name" $def $first]
+    if {$first < 0 || $last < 0} {
+        puts stderr "check_floorplan: no $name section"
+        exit 1
+    }
+    set body [string range $def [string first ";" $def $first]+1 $last]
+    return [lmap statement [split $body ";"] {
+        set statement [string trim $statement]
+        if {$statement eq ""} continue
+        set statement
+    }]
+}
+foreach scale {die_x0 die_y0 die_x1 die_y1} { set $scale [expr {[set $scale] / double($dbu)}] }
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+set core [list [expr {$die_x0 + $core_margin}] [expr {$die_y0 + $core_margin}] \
+              [expr {$die_x1 - $core_margin}] [expr {$die_y1 - $core_margin}]]
+lassign $core core_x0 core_y0 core_x1 core_y1
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+
+# DEF orientation names
+array set turn {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90}
+
+set cells {}
+set macros {}
+foreach statement [section $def COMPONENTS] {
+    if {![regexp {^-\s+(\S+)\s+(\S+).*\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $statement -> name master status x y orient]} {
+        fail "component not placed: [string range $statement 0 80]"
+        continue
+    }
+    if {![info exists size($master)]} {
+        puts stderr "check_floorplan: no LEF size for $master"
+        exit 1
+    }
+    lassign $size($master) width height
+    if {$orient in {W E FW FE}} { lassign [list $height $width] width height }
+    set box [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+                  [expr {$x / double($dbu) + $width}] [expr {$y / double($dbu) + $height}]]
+    set entry [list $name $master $box $turn($orient)]
+    if {$master in $release_macros} { lappend macros $entry } else { lappend cells $entry }
+}
+
+# outline
+set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
+if {$aspect > $aspect_limit} {
+    fail [format "aspect %.2f over %.2f" $aspect $aspect_limit]
+} else {
+    pass [format "outline %.2f x %.2f um, aspect %.2f" $die_width $die_height $aspect]
+}
+
+# utilization: the synthesized cells set the outline, the placed ones show
+# what scan and repair added
+set netlist [read_text $netlist_file]
+set synth_area 0.0
+set synth_cells 0
+set synth_slvt 0
+foreach {match master} [regexp -all -line -inline {^\s*([A-Za-z][A-Za-z0-9_]*)\s+\\?\S+\s*\($} $netlist] {
+    if {![info exists size($master)]} continue
+    lassign $size($master) width height
+    set synth_area [expr {$synth_area + $width * $height}]
+    if {$master ni $release_macros} {
+        incr synth_cells
+        if {[string match *_SL $master]} { incr synth_slvt }
+    }
+}
+if {$synth_cells == 0} { puts stderr "check_floorplan: no cells in $netlist_file"; exit 1 }
+set start_utilization [expr {100.0 * $synth_area / $core_area}]
+if {abs($start_utilization - $utilization_target) > 2.0} {
+    fail [format "starting utilization %.1f%%, target %d%%" $start_utilization $utilization_target]
+} else {
+    pass [format "starting utilization %.1f%% (target %d%%)" $start_utilization $utilization_target]
+}
+set placed_area 0.0
+foreach entry [concat $cells $macros] {
+    lassign [lindex $entry 2] x0 y0 x1 y1
+    set placed_area [expr {$placed_area + ($x1 - $x0) * ($y1 - $y0)}]
+}
+pass [format "placed utilization %.1f%% with scan, taps and repair" [expr {100.0 * $placed_area / $core_area}]]
+
+# bucket macros: two rows of four on the south core edge, each slot's pair
+# facing across its channel and the inner macros back to back
+set bucket [lsearch -all -inline -index 1 $macros $bucket_macro]
+set before $failures
+if {[llength $bucket] != 8} {
+    fail "[llength $bucket] $bucket_macro macros, expected 8"
+} else {
+    set rows {}
+    foreach entry $bucket { dict lappend rows [format %.3f [lindex $entry 2 1]] $entry }
+    set row_bottoms [lsort -real [dict keys $rows]]
+    set macro_height [expr {[lindex $bucket 0 2 3] - [lindex $bucket 0 2 1]}]
+    if {[llength $row_bottoms] != 2 || abs([lindex $row_bottoms 0] - $core_y0) > 0.001 ||
+        abs([lindex $row_bottoms 1] - $core_y0 - $macro_height) > 0.001} {
+        fail "macro rows stand at y = $row_bottoms, expected two rows from the south core edge at $core_y0"
+    }
+    foreach bottom $row_bottoms {
+        set row [lsort -real -index {2 0} [dict get $rows $bottom]]
+        if {[llength $row] != 4} { fail "row at y = $bottom holds [llength $row] macros"; continue }
+        set orients [lmap entry $row { lindex $entry 3 }]
+        # R0 has the pins on the west edge, MY on the east edge.
+        if {$orients ne {MY R0 MY R0}} {
+            fail "row at y = $bottom has orientations $orients, expected MY R0 MY R0 so that pins face the channels"
+        }
+        set edges [lmap entry $row { lindex $entry 2 }]
+        set gaps {}
+        for {set index 1} {$index < 4} {incr index} {
+            lappend gaps [expr {[lindex $edges $index 0] - [lindex $edges [expr {$index - 1}] 2]}]
+        }
+        lassign $gaps channel_west back channel_east
+        if {abs($channel_west - $slot_channel) > 0.1 || abs($channel_east - $slot_channel) > 0.1} {
+            fail [format "row at y = %s has channels of %.2f and %.2f um, expected %.1f" $bottom $channel_west $channel_east $slot_channel]
+        }
+        if {abs($back) > 0.001} { fail [format "inner macros of row at y = %s stand %.3f um apart" $bottom $back] }
+        if {abs([lindex $edges 0 0] - $core_x0) > 0.001 || [lindex $edges 3 2] > $core_x1 + 0.001 || $core_x1 - [lindex $edges 3 2] > 0.1} {
+            fail "row at y = $bottom is not flush with the west and east core edges"
+        }
+    }
+    if {$failures == $before} { pass "bucket macros in two rows of four, pins facing their channels" }
+}
+
+# keep-outs: no cell within the halo of a macro
+set intruders 0
+foreach macro $macros {
+    lassign [lindex $macro 2] mx0 my0 mx1 my1
+    set kx0 [expr {$mx0 - $macro_halo + 0.001}]
+    set ky0 [expr {$my0 - $macro_halo + 0.001}]
+    set kx1 [expr {$mx1 + $macro_halo - 0.001}]
+    set ky1 [expr {$my1 + $macro_halo - 0.001}]
+    foreach cell $cells {
+        lassign [lindex $cell 2] x0 y0 x1 y1
+        if {$x0 < $kx1 && $kx0 < $x1 && $y0 < $ky1 && $ky0 < $y1} {
+            if {[incr intruders] <= 5} { fail "[lindex $cell 0] lies in the keep-out of [lindex $macro 0]" }
+        }
+    }
+}
+if {$intruders == 0} { pass "no cell within $macro_halo um of a macro" } elseif {$intruders > 5} { fail "[expr {$intruders - 5}] more cells in keep-outs" }
+
+# pins: all on the north edge, up_* and table_id on its west half, dn_* on its east half
+set pin_count 0
+foreach statement [section $def PINS] {
+    if {[string match {*USE POWER*} $statement] || [string match {*USE GROUND*} $statement]} {
+        if {![regexp "LAYER $supply_pin_layer " $statement]} { fail "supply pin [lindex $statement 1] is not on $supply_pin_layer" }
+        continue
+    }
+    if {![regexp {^-\s+(\S+).*LAYER\s+(\S+).*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $statement -> name layer x y]} {
+        fail "pin not placed: [string range $statement 0 60]"
+        continue
+    }
+    incr pin_count
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    if {$layer ne $pin_layer} { fail "pin $name is on $layer, not $pin_layer" }
+    if {abs($y - $die_y1) > 0.5} { fail "pin $name is not on the north edge (y = $y)" ; continue }
+    set west [expr {$x < $die_x0 + $die_width / 2}]
+    if {[regexp {^(up_|table_id)} $name] && !$west} { fail "pin $name is not on the west half of the north edge" }
+    if {[regexp {^dn_} $name] && $west} { fail "pin $name is not on the east half of the north edge" }
+}
+pass "$pin_count signal pins checked"
+
+# routing layers
+proc layer_index {name} { lsearch $::layer_order $name }
+foreach {setting value} [list signal_layers $signal_layers clock_layers $clock_layers] {
+    lassign [split $value -] low high
+    if {[layer_index $high] > [layer_index $top_layer] || [layer_index $low] < 0} {
+        fail "$setting $value reaches beyond M1 to $top_layer"
+    }
+}
+if {[layer_index $supply_pin_layer] > [layer_index $top_layer]} { fail "supply pins on $supply_pin_layer" }
+foreach {match layer} [regexp -all -inline {LAYER (M\d|Pad)} [string range $def [string first "\nSPECIALNETS" $def] end]] {
+    if {[layer_index $layer] > [layer_index $top_layer] || $layer eq "Pad"} { fail "wires on $layer"; break }
+}
+pass "routing within M1 to $top_layer"
+
+# scan chains: from each scan_in through buffers and scan flops to its scan_out
+set loads {}
+set drivers {}
+set ports {}
+foreach statement [section $def NETS] {
+    if {![regexp {^-\s+(\S+)} $statement -> net]} continue
+    foreach {match inst pin} [regexp -all -inline {\(\s*(\S+)\s+(\S+)\s*\)} $statement] {
+        if {$inst eq "PIN"} {
+            dict lappend ports $net $pin
+        } elseif {$pin in {QN Y}} {
+            dict set drivers $inst,$pin $net
+        } else {
+            dict lappend loads $net [list $inst $pin]
+        }
+    }
+}
+array set master_of {}
+foreach entry [concat $cells $macros] { set master_of([lindex $entry 0]) [lindex $entry 1] }
+set flops [lmap entry $cells { if {![string match SDFH* [lindex $entry 1]]} continue; lindex $entry 0 }]
+
+# Steps to the next scan input or scan output of a chain, through buffers and inverters.
+proc next_stage {net} {
+    global loads drivers ports master_of
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        if {[dict exists $ports $current]} {
+            foreach port [dict get $ports $current] { if {[string match scan_out* $port]} { lappend found [list PORT $port] } }
+        }
+        if {![dict exists $loads $current]} continue
+        foreach load [dict get $loads $current] {
+            lassign $load inst pin
+            set master $master_of($inst)
+            if {$pin eq "SI"} {
+                lappend found [list $inst SI]
+            } elseif {[regexp {^(BUF|INV|HB)} $master] && $pin eq "A" && [dict exists $drivers $inst,Y]} {
+                lappend pending [dict get $drivers $inst,Y]
+            }
+        }
+    }
+    return $found
+}
+
+set before $failures
+set on_chain {}
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set start ""
+    dict for {net names} $ports { if {"scan_in\[$chain\]" in $names} { set start $net } }
+    if {$start eq ""} { fail "scan_in\[$chain\] drives no net"; continue }
+    set net $start
+    set length 0
+    while 1 {
+        set next [next_stage $net]
+        if {[llength $next] != 1} {
+            fail "chain $chain branches or stops after $length flops: [lrange $next 0 3]"
+            break
+        }
+        lassign [lindex $next 0] inst pin
+        if {$inst eq "PORT"} {
+            if {$pin ne "scan_out\[$chain\]"} { fail "chain $chain ends at $pin" }
+            break
+        }
+        if {[dict exists $on_chain $inst]} { fail "chain $chain meets $inst twice"; break }
+        dict set on_chain $inst $chain
+        incr length
+        if {![dict exists $drivers $inst,QN]} { fail "chain $chain stops at $inst, whose QN is open"; break }
+        set net [dict get $drivers $inst,QN]
+    }
+    lappend lengths $length
+}
+set missing [expr {[llength $flops] - [dict size $on_chain]}]
+if {$missing} { fail "$missing of [llength $flops] scan flops are on no chain" }
+set plain [lmap entry $cells { if {![regexp {^(DFF|DHL|DLL)} [lindex $entry 1]]} continue; lindex $entry 0 }]
+if {[llength $plain]} { fail "[llength $plain] flops have no scan: [lrange $plain 0 4]" }
+if {[llength $lengths] == $scan_chains && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 0.02 * [tcl::mathfunc::max {*}$lengths] + 1} {
+    fail "chain lengths $lengths are not balanced"
+}
+if {$failures == $before} { pass "$scan_chains chains of [join $lengths {, }] flops" }
+
+# SLVT share
+set slvt 0
+foreach entry $cells { if {[string match *_SL [lindex $entry 1]]} { incr slvt } }
+foreach {label count total} [list synthesis $synth_slvt $synth_cells placement $slvt [llength $cells]] {
+    set share [expr {100.0 * $count / $total}]
+    if {$share > $slvt_limit} {
+        fail [format "SLVT is %.1f%% of cells after %s, over %.0f%%" $share $label $slvt_limit]
+    } else {
+        pass [format "SLVT is %.1f%% of %d cells after %s" $share $total $label]
+    }
+}
+
+if {$failures} {
+    puts "check_floorplan: $failures failures"
+    exit 1
+}
+puts "check_floorplan: pass"
