@@ -189,18 +189,37 @@ set next [place_notch_pins $result_pins $result_start $pitch]
 if {$next > $die_width - $margin} { error "floorplan: result pins run past the east edge" }
 place_notch_pins [ports_like scan_out*] [expr {$notch_x + $margin + 4 * $pitch}] $pitch
 
-# port registers
-# Each channel's registers are held in small regions along their pins, one
-# for every group of neighbouring pins, so that the logic behind them cannot
-# pull them away from the edge. The flops become scan flops first: the swap
-# makes new instances, which would drop out of the regions, and the stage's
-# own swap then finds none left.
+# register regions
+# Registers that must sit at one end of a long wire are held in small
+# regions there. The placer keeps other cells out of a region, so each is
+# only as large as its registers need. The flops become scan flops first:
+# the swap makes new instances, which would drop out of the regions, and the
+# stage's own swap then finds none left.
 source flow/stevia_cls/ports.tcl
 replace_scan_flops
 
-proc hold_near_pins {name ports edge} {
-    global margin notch_y port_strip port_group partition_height
+proc hold_registers {name registers box} {
     set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $registers { $group addInst $inst }
+    return [llength $registers]
+}
+
+proc registers_named {pattern} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isSequential] && [string match $pattern [$inst getName]]} { lappend found $inst }
+    }
+    return $found
+}
+
+# Port registers go beside their pins, one region for every group of
+# neighbouring pins.
+proc hold_near_pins {name ports edge} {
+    global block margin notch_y port_strip port_group partition_height
     set strip [database_units $port_strip]
     set count 0
     for {set first 0} {$first < [llength $ports]} {incr first $port_group} {
@@ -216,21 +235,24 @@ proc hold_near_pins {name ports edge} {
         } else {
             set box [list $low [expr {$notch_y - $margin - $strip}] $high [expr {$notch_y - $margin}]]
         }
-        set region_name ${name}_[expr {$first / $port_group}]
-        set region [odb::dbRegion_create $block $region_name]
-        $region setRegionType INCLUSIVE
-        odb::dbBox_create $region {*}$box
-        set group [odb::dbGroup_create $region $region_name]
-        foreach port $group_ports {
-            foreach inst [port_registers [$block findBTerm $port]] {
-                $group addInst $inst
-                incr count
-            }
-        }
+        set registers [concat {*}[lmap port $group_ports { port_registers [$block findBTerm $port] }]]
+        incr count [hold_registers ${name}_[expr {$first / $port_group}] $registers $box]
     }
-    puts "floorplan: $count registers held in regions beside the pins of $name"
+    puts "floorplan: $count registers held beside the pins of $name"
 }
 
 hold_near_pins request [lsearch -all -inline -glob $west_pins req_*] west
 hold_near_pins result $result_pins notch
 
+# The return path to the engine crosses the long arm as plain wire from the
+# tail register beside the last partition's dn_* pins to the return register
+# beside the engine, in the top region's corner at the middle channel.
+set strip [database_units $port_strip]
+set tail_box [list [expr {[$last_partition xMin] + $partition_width / 2}] [expr {[$last_partition yMax] + [database_units $macro_halo]}] \
+    [$last_partition xMax] [expr {[$last_partition yMax] + [database_units $macro_halo] + $strip}]]
+set count [hold_registers tail [registers_named u_result_format.tail_*] $tail_box]
+puts "floorplan: $count tail registers held beside [lindex $chain end]"
+set return_box [list [expr {$margin + $partition_width - 2 * $strip}] [expr {$margin + $partition_height - 2 * $strip}] \
+    [expr {$margin + $partition_width}] [expr {$margin + $partition_height}]]
+set count [hold_registers return [registers_named u_result_format.return_*] $return_box]
+puts "floorplan: $count return registers held in the top region"
