@@ -25,9 +25,9 @@ set_output_delay {*}$outside -max 330 [get_ports res_*]
 set_output_delay {*}$outside -min 0 [get_ports res_*]
 
 # reset
-# rst_n comes from the west side with the requests and takes their 425 ps.
-# The request input register and the result output register sample it
-# directly, and the result register sits at the notch. That path crosses the
-# whole long arm in one cycle.
-set_input_delay {*}$outside -max 425 [get_ports rst_n]
+# The request input register and the result output register sample rst_n
+# directly, and the result register sits at the notch, about 700 um from the
+# pin. That wire takes most of the cycle, so the chip's reset register must
+# sit at the west edge and rst_n gets 150 ps outside the block.
+set_input_delay {*}$outside -max 150 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
