@@ -11,6 +11,7 @@ set channel_limit 12.0
 set facing_limit 100.0
 set register_limit 30.0
 set slack_limit -47.0
+set fanout_limit 24
 
 read_def $::env(TOP_DEF)
 set block [ord::get_db_block]
@@ -51,6 +52,7 @@ foreach inst [$block getInsts] {
 }
 if {[llength $partitions] != 8} { check_failed "[llength $partitions] partitions placed, not 8" }
 set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set channels {}
 foreach inst $partitions {
     set box [$inst getBBox]
     set north [expr {[$box yMin] > $middle_y - [$box dy] / 2}]
@@ -73,9 +75,13 @@ foreach inst $partitions {
         }
     }
     foreach gap [list $east $north_gap] side {east north} {
-        if {$gap ne "" && [microns $gap] > $channel_limit} { check_failed "channel of [microns $gap] um $side of [$inst getName]" }
+        if {$gap eq ""} continue
+        if {[microns $gap] > $channel_limit} { check_failed "channel of [microns $gap] um $side of [$inst getName]" }
+        lappend channels [microns $gap]
     }
 }
+puts [format "top_check: L-shaped die %.2f x %.2f um, channels %.3f to %.3f um" [microns [$die dx]] [microns [$die dy]] \
+    [tcl::mathfunc::min {*}$channels] [tcl::mathfunc::max {*}$channels]]
 
 # The chain's pins face each other: each partition's dn_valid lies close to
 # the next one's up_valid.
@@ -84,6 +90,7 @@ proc iterm_centre {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 set links 0
+set hops {0}
 foreach inst $partitions {
     set net [[$inst findITerm dn_valid] getNet]
     if {$net eq "NULL"} continue
@@ -93,11 +100,13 @@ foreach inst $partitions {
             lassign [iterm_centre $iterm] x2 y2
             set distance [microns [expr {abs($x1 - $x2) + abs($y1 - $y2)}]]
             if {$distance > $facing_limit} { check_failed "[$inst getName] dn_valid is $distance um from [[$iterm getInst] getName] up_valid" }
+            lappend hops $distance
             incr links
         }
     }
 }
 if {$links != [llength $partitions] - 1} { check_failed "$links links between partitions, not [expr {[llength $partitions] - 1}]" }
+puts [format "top_check: %d chain links, dn_valid at most %.1f um from the next up_valid" $links [tcl::mathfunc::max {*}$hops]]
 
 # pins on their edges
 foreach bterm [$block getBTerms] {
@@ -111,13 +120,47 @@ foreach bterm [$block getBTerms] {
 }
 
 # port registers beside their pins
+set farthest 0.0
 dict for {port distance} [port_register_distances {req_* res_*}] {
     if {$distance eq ""} {
         check_failed "$port reaches no register"
     } elseif {$distance > $register_limit} {
         check_failed "$port is registered [format %.1f $distance] um from its pin"
     }
+    if {$distance ne ""} { set farthest [expr {max($farthest, $distance)}] }
 }
+puts [format "top_check: port registers at most %.1f um from their pins" $farthest]
+
+# scan enable tree
+# Every scan flop and clock gate hangs on a buffer tree from scan_en, and no
+# net of the tree drives more than the fan-out limit.
+set nets [list [[$block findBTerm scan_en] getNet]]
+set enables 0
+set widest 0
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            lappend nets [[$inst findITerm Y] getNet]
+        } elseif {[[$iterm getMTerm] getName] in {SE}} {
+            incr enables
+        }
+    }
+    set widest [expr {max($widest, $loads)}]
+}
+set gates 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { incr gates }
+}
+set expected [expr {[llength [scan_flops $block]] + $gates}]
+if {$enables != $expected} { check_failed "scan_en reaches $enables scan enables of $expected" }
+if {$widest > $fanout_limit} { check_failed "a net of the scan_en tree drives $widest loads" }
+puts "top_check: scan_en reaches $enables scan enables, at most $widest loads a net"
 
 # scan chains: scan_in[k], top flops, partition k, scan_out[k]
 # Repairs may have put buffers into the chain, so each step looks through them.
