@@ -92,6 +92,16 @@ test-checks: $(B)/release/macros.tcl
 	grep -q "SLVT is 100.0% of cells after placement" $(B)/release/floorplan_bad.log
 	@echo "test-checks: both checks refused their bad inputs for the expected reasons"
 
+# The placement stage's checks must refuse each planted fault.
+.PHONY: test-place-checks
+test-place-checks: $(B)/$(PARTITION)/2_place.odb
+	! FLOW_OUT=$(B)/$(PARTITION) $(PNR) tests/cases/place_checks/plant.tcl > $(B)/$(PARTITION)/planted.log 2>&1
+	grep -q "constraint matches nothing: get_ports dn_result\*" $(B)/$(PARTITION)/planted.log
+	grep -q "check_setup:" $(B)/$(PARTITION)/planted.log
+	grep -q "overlaps" $(B)/$(PARTITION)/planted.log
+	grep -q "/VSS is not connected" $(B)/$(PARTITION)/planted.log
+	@echo "test-place-checks: the placement checks refused every planted fault"
+
 # layout picture for the documents
 .PHONY: picture
 picture: $(B)/$(PARTITION)/2_place.odb
@@ -102,7 +112,7 @@ picture: $(B)/$(PARTITION)/2_place.odb
 
 # what CI runs of the layout
 .PHONY: ci-flow
-ci-flow: place check-floorplan check-withdrawn test-checks
+ci-flow: place check-floorplan check-withdrawn test-checks test-place-checks
 
 .PHONY: clean
 clean:

@@ -5,11 +5,13 @@ set sdc_func constraints/cls_partition.func.sdc
 set sdc_shift constraints/cls_partition.shift.sdc
 
 # floorplan
-# Two rows of four 16.72 um macros and two 20 um channels set the core width.
-# The height gives 52% utilization on the first synthesis.
+# Two rows of four 16.72 um macros and two 20 um channels set the core width
+# at 106.92 um. The first synthesis has 6,700 um2 of cells and macros by
+# their LEF sizes, so 52% starting utilization takes 12,890 um2 of core:
+# 447 rows, 120.69 um high.
 set bucket_macro fakeram_256x64
 set slot_channel 20.0
-set core_height 137.7
+set core_height 120.69
 set core_margin 1.08
 set utilization_target 52
 set aspect_limit 1.3

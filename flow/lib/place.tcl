@@ -22,9 +22,16 @@ stitch_scan_chains $scan_chains 5.0
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 
-# Scan enable reaches every flop; a fan-out limit gives it a buffer tree.
+# Every port gets its own buffer. Scan enable reaches every flop, and a
+# fan-out limit gives it a buffer tree.
+buffer_ports
 set_max_fanout 24 [current_design]
 repair_design
+detailed_placement
+
+# setup repair on placed wires, ahead of the clock tree
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
 detailed_placement
 improve_placement
 optimize_mirroring
