@@ -12,8 +12,10 @@ PNR = laypnr -threads $(THREADS) -no_splash -exit
 # simulation: $(SIM) -f FILES.f --top TOP --seed N
 SIM = poppy sim
 
-# equivalence: $(EQUIV_REF) writes the RTL reference, $(EQUIV) runs a job file
+# equivalence: $(EQUIV_REF) writes the RTL reference, $(EQUIV) runs a job file,
+# $(EQUIV_NETLIST) TOP NETLIST STAGES SOURCES OUT proves a netlist equal to the RTL
 EQUIV_REF = gatesyn ref
 EQUIV = eqcheck --config
+EQUIV_NETLIST = THREADS=$(THREADS) tools/equiv.sh
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
