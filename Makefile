@@ -102,6 +102,13 @@ test-place-checks: $(B)/$(PARTITION)/2_place.odb
 	grep -q "/VSS is not connected" $(B)/$(PARTITION)/planted.log
 	@echo "test-place-checks: the placement checks refused every planted fault"
 
+# equivalence of the placed netlist with the RTL, in function
+.PHONY: equiv
+equiv: $(B)/$(PARTITION)/2_place.odb
+	$(call run,$(EQUIV_NETLIST) $(PARTITION) $(B)/$(PARTITION)/2_place.v $(B)/$(PARTITION)/stages \
+	    $(B)/$(PARTITION)/sources.f $(B)/$(PARTITION)/equiv,$(B)/$(PARTITION)/equiv.log)
+	@grep -h "Verdict" $(B)/$(PARTITION)/equiv.log | sed 's/.*Verdict/Verdict/' | cut -c1-100
+
 # layout picture for the documents
 .PHONY: picture
 picture: $(B)/$(PARTITION)/2_place.odb
@@ -112,7 +119,7 @@ picture: $(B)/$(PARTITION)/2_place.odb
 
 # what CI runs of the layout
 .PHONY: ci-flow
-ci-flow: place check-floorplan check-withdrawn test-checks test-place-checks
+ci-flow: place check-floorplan check-withdrawn test-checks test-place-checks equiv
 
 .PHONY: clean
 clean:
