@@ -22,9 +22,11 @@ stitch_scan_chains $scan_chains 5.0
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 
-# Every port gets its own buffer. Scan enable reaches every flop, and a
-# fan-out limit gives it a buffer tree.
+# Every port gets its own buffer. buffer_ports leaves out inputs under case
+# analysis, so scan enable gets its port buffer apart. It reaches every flop,
+# and a fan-out limit gives it a buffer tree.
 buffer_ports
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_en -buffer_name scan_en_port -net_name scan_en_tree
 set_max_fanout 24 [current_design]
 repair_design
 detailed_placement
