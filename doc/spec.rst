@@ -204,8 +204,12 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is a rectangle of about 110 x 140 um at 52% starting
-utilization, routed on M1 to M6 with its supply pins on M6. The macros
+The partition is a rectangle of 109.08 x 122.85 um (aspect 1.13), routed on
+M1 to M6 with its supply pins on M6. Its width is four macros and two 20 um
+channels plus keep-outs, and its height gives exactly 52% starting
+utilization for the first synthesis (cells and macros by their LEF size over
+the core of 106.92 x 120.69 um). The plan's 110 x 140 um assumed 20,000
+cells. The macros
 (16.72 x 42.0 um, pins on M4 along one long edge) stand in two rows of four
 along the south edge. In each row the two slots' macro pairs face each other
 across a 20 um channel that holds that slot's read register and comparator,
