@@ -1,0 +1,57 @@
+#!/bin/bash
+# Landing checks: every step runs, its verdict is counted, and the last line
+# gives the totals. Any failed step fails the whole run.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name passed ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name FAILED ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 25 "$log"
+    fi
+}
+
+# A signoff run passes only with its verdict line and exit code both good.
+signoff_step() {
+    local log=$1
+    shift
+    signoff run "$@" > "$log.out" 2>&1
+    local status=$?
+    cat "$log.out"
+    [ $status -eq 0 ] && tail -n 1 "$log.out" | grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)"
+}
+
+# function at both levels
+step function_partition signoff_step build/ci/function_partition signoff/cls_partition.toml \
+    --only lock,design,bench,mutants --out build/signoff/ci_cls_partition_function
+step function_top signoff_step build/ci/function_top signoff/stevia_cls.toml \
+    --only lock,design,bench,mutants --out build/signoff/ci_stevia_cls_function
+
+# partition flow through placement, its checks and equivalence
+step flow_partition make ci-flow
+
+# constraints and taps of both levels
+step early_partition signoff_step build/ci/early_partition signoff/cls_partition.toml \
+    --early build/cls_partition/2_place.def --out build/signoff/ci_cls_partition_early
+step synth_top make top-synth
+step early_top signoff_step build/ci/early_top signoff/stevia_cls.toml \
+    --early build/stevia_cls/synth.v --out build/signoff/ci_stevia_cls_early
+
+echo "ci: $passed passed, $failed failed"
+if [ $failed -ne 0 ]; then
+    echo "ci: failed steps: ${failures[*]}"
+    exit 1
+fi
