@@ -174,15 +174,20 @@ proc place_notch_pins {names start pitch} {
     return $x
 }
 
-set pitch [database_units $pin_pitch]
 set request_data [ports_like req_data*]
 set west_pins [concat [ports_like scan_in*] [lrange $request_data 0 63] {clk rst_n scan_en req_valid req_ready} [lrange $request_data 64 end]]
+
+# The west pins spread over the top region's height at most, on whole M4 tracks.
+set west_track [lindex [track_grid $west_pin_layer y] 1]
+set fitting [expr {($partition_height - 2 * $west_track) / [llength $west_pins] / $west_track * $west_track}]
+set pitch [expr {min([database_units $pin_pitch], $fitting)}]
 set west_span [expr {([llength $west_pins] - 1) * $pitch}]
 set west_start [expr {$margin + ($partition_height - $west_span) / 2}]
 place_west_pins $west_pins $west_start $pitch
 
 set result_pins [concat [ports_like res_valid] [ports_like res_data*]]
 set last_partition [[$block findInst [lindex $chain end]] getBBox]
+set pitch [database_units $pin_pitch]
 set result_span [expr {([llength $result_pins] - 1) * $pitch}]
 set result_start [expr {([$last_partition xMin] + [$last_partition xMax] - $result_span) / 2}]
 set next [place_notch_pins $result_pins $result_start $pitch]
