@@ -5,14 +5,16 @@
 TOP_VIEWS := $(B)/cls_partition/views
 TOP_VIEW_STAGE ?= 2_place
 TOP_VIEW_DONE := $(TOP_VIEWS)/views.done
+TOP_VIEW_CORNERS := SS FF TT
 
-# partition views, abstract and one timing view a corner
+# partition views, the abstract and one timing view for each corner that
+# sign-off times: slow for setup, fast for hold, typical for power
 $(TOP_VIEWS)/views.stamp: FORCE | $(B)/cls_partition/$(TOP_VIEW_STAGE).odb
 	@$(STAMP) $@ $(B)/cls_partition/$(TOP_VIEW_STAGE).def scripts/top_partition_views.tcl flow/cls_partition/setup.tcl \
-	    $(wildcard constraints/cls_partition.*.sdc) $(B)/release/macros.tcl -w "$(TOP_VIEW_STAGE)"
+	    $(wildcard constraints/cls_partition.*.sdc) $(B)/release/macros.tcl -w "$(TOP_VIEW_STAGE)" -w "$(TOP_VIEW_CORNERS)"
 
 $(TOP_VIEW_DONE): $(TOP_VIEWS)/views.stamp
-	@for corner in SS FF; do \
+	@for corner in $(TOP_VIEW_CORNERS); do \
 	    VIEW_CORNER=$$corner VIEW_STAGE=$(TOP_VIEW_STAGE) $(PNR) scripts/top_partition_views.tcl > $(TOP_VIEWS)/views_$$corner.log 2>&1 \
 	        || { tail -n 30 $(TOP_VIEWS)/views_$$corner.log; exit 1; }; \
 	done
