@@ -120,6 +120,7 @@ set columns_x [lsort -integer -unique [lmap name $chain { [[$block findInst $nam
 set column_gaps [lmap left [lrange $columns_x 0 end-1] right [lrange $columns_x 1 end] { expr {$right - $left - $partition_width} }]
 set middle [expr {$north_y - $south_y - $partition_height}]
 set band [expr {$die_height - $north_y - $partition_height}]
+if {$band < $margin} { error "floorplan: the north row runs past the die's north edge" }
 puts [format "floorplan: channels %.3f to %.3f um between columns, %.3f um between rows, band of %.2f um above the north row" \
     [microns [tcl::mathfunc::min {*}$column_gaps]] [microns [tcl::mathfunc::max {*}$column_gaps]] [microns $middle] [microns $band]]
 

@@ -8,7 +8,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2 along the rows, M7 straps across them and over the
 # partitions, M8 straps across those, and M9 straps under the bump columns.
 # The M9 straps of VDD run under the bumps at x = 20, 60, ... um and those of
-# VSS half a pitch east; the offsets count from the core's corner.
+# VSS half a pitch east. Strap offsets count from the core's corner.
 set core_box [[ord::get_db_block] getCoreArea]
 set core_x [expr {[$core_box xMin] / double($dbu)}]
 set core_y [expr {[$core_box yMin] / double($dbu)}]

@@ -1,6 +1,7 @@
-# Scan chains of the top. This replaces the flow's stitch_scan_chains, which
-# ends each chain on a scan_out port: at the top, chain k ends on the first
-# scan input of partition k instead, and the partition drives scan_out[k].
+# Scan chains of the top
+# This replaces the flow's stitch_scan_chains, which ends each chain on a
+# scan_out port. At the top, chain k ends on the first scan input of
+# partition k instead, and the partition drives scan_out[k].
 
 # The top's flops are walked from west to east in columns that alternate up
 # and down, cut into equal runs, and each run goes to the partition whose

@@ -14,7 +14,7 @@ set sdc_shift constraints/stevia_cls.shift.sdc
 
 # floorplan
 # Six columns of partition width in the south row, three in the north row,
-# and a die twice as wide as it is high; the margin holds the pins.
+# and a die twice as wide as it is high. The margin holds the pins.
 set core_margin 2.16
 set column_channel 8.0
 set middle_channel 12.0
