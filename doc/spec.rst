@@ -164,7 +164,9 @@ Ports
 ~~~~~
 
 Requests have 425 ps of outside delay (the parser, west edge) and results
-330 ps (the action stage, notch edge). ``req_ready`` is given the request
+330 ps (the action stage, notch edge). ``rst_n`` is given 150 ps, because the
+result register at the notch samples it directly, about 700 um from its pin,
+so the chip's reset register must sit near the west edge. ``req_ready`` is given the request
 channel's 425 ps, because the parser spends that share of the cycle on it.
 Ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF, and every
 port is registered next to its pins. Port budgets count from the mean clock
@@ -222,9 +224,11 @@ macros.
 Top
 ~~~
 
-The top is an L: a 2:1 bounding box of about 692 x 346 um with the northeast
-quarter notched for the action stage. Eight partitions and the top region sit
-in two rows with channels of at most 12 um.
+The top is an L: a 2:1 bounding box of 698.81 x 349.38 um with the
+northeast quarter (x above 349.38 um, y above 174.69 um) notched for the
+action stage. The die itself is the six-cornered polygon, with the rows cut
+to it. Eight partitions and the top region sit in two rows, with channels of
+7.99 um between columns and 11.88 um between the rows.
 
 ================================== ==================
 south row, west to east            north row, west to east
@@ -242,7 +246,8 @@ channel from P0 to P4, wraps the inner corner from P4 to P5 and runs east
 along the long arm. Requests enter on the west edge into the top region.
 Result formatting sits in the band between P7 and the notch, and ``res_*``
 leaves on the notch's south-facing edge. The band above the north row is
-about 58 um high, which the outline's proportions force.
+89.6 um high, which the outline's 2:1 proportions force once the partition is
+122.85 um tall (the plan's 58 um assumed 140 um).
 
 Top signals use M1 to M7, and M7 runs over the partitions. The top's supply
 grid is on M8 and M9 and meets the partitions' M6 pins through stacked vias.
