@@ -143,8 +143,11 @@ if {[llength $bucket] != 8} {
     foreach entry $bucket { dict lappend rows [format %.3f [lindex $entry 2 1]] $entry }
     set row_bottoms [lsort -real [dict keys $rows]]
     set macro_height [expr {[lindex $bucket 0 2 3] - [lindex $bucket 0 2 1]}]
-    if {[llength $row_bottoms] != 2 || abs([lindex $row_bottoms 0] - $core_y0) > 0.001 ||
-        abs([lindex $row_bottoms 1] - $core_y0 - $macro_height) > 0.001} {
+    # Rows stand on the M4 track grid, up to one track above the core edge and
+    # the row gap apart.
+    set gap [expr {[lindex $row_bottoms 1] - [lindex $row_bottoms 0] - $macro_height}]
+    if {[llength $row_bottoms] != 2 || [lindex $row_bottoms 0] < $core_y0 - 0.001 || [lindex $row_bottoms 0] - $core_y0 > 0.048 ||
+        $gap < $macro_row_gap - 0.001 || $gap > $macro_row_gap + 0.048} {
         fail "macro rows stand at y = $row_bottoms, expected two rows from the south core edge at $core_y0"
     }
     foreach bottom $row_bottoms {
@@ -261,7 +264,7 @@ proc next_stage {net} {
             set master $master_of($inst)
             if {$pin eq "SI"} {
                 lappend found [list $inst SI]
-            } elseif {[regexp {^(BUF|INV|HB)} $master] && $pin eq "A" && [dict exists $drivers $inst,Y]} {
+            } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master] && $pin eq "A" && [dict exists $drivers $inst,Y]} {
                 lappend pending [dict get $drivers $inst,Y]
             }
         }

@@ -34,10 +34,25 @@ puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $c
 # each other across a channel that holds the slot's read register and
 # comparator, and neighbouring slots stand back to back. Slots 0 and 1 take
 # the south row, 2 and 3 the row above it; all pins face their channel.
+# The macros' pins lie on M4 across the router's tracks unless each row is
+# raised to the track grid, a few nanometres above the core edge. The rows
+# stand a little apart, because the router's access to a pin at the foot of
+# the upper macro came too close to the lower macro's obstruction.
 set channel [expr {($core_width - 4 * $macro_width) / 2}]
+set m4_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set track_offset [lindex [$m4_grid getGridY] 0]
+set track_pitch [expr {[lindex [$m4_grid getGridY] 1] - $track_offset}]
+set pin_box [[lindex [[$macro_master findMTerm clk] getMPins] 0] getGeometry]
+set pin_offset [expr {([[lindex $pin_box 0] yMin] + [[lindex $pin_box 0] yMax]) / 2}]
+proc on_track {y} {
+    global dbu track_offset track_pitch pin_offset
+    set start [expr {round($y * $dbu) + $pin_offset - $track_offset}]
+    set tracks [expr {($start + $track_pitch - 1) / $track_pitch}]
+    return [expr {($track_offset - $pin_offset + $tracks * $track_pitch) / double($dbu)}]
+}
 foreach {low high} $macros slot {0 1 2 3} {
     set row [expr {$slot / 2}]
-    set y [expr {$core_margin + $row * $macro_height}]
+    set y [on_track [expr {$core_margin + $row * ($macro_height + $macro_row_gap)}]]
     set x [expr {$core_margin + ($slot % 2) * (2 * $macro_width + $channel)}]
     place_macro -macro_name [$low getName] -location [list $x $y] -orientation MY -exact
     place_macro -macro_name [$high getName] -location [list [expr {$x + $macro_width + $channel}] $y] -orientation R0 -exact

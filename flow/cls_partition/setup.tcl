@@ -16,6 +16,7 @@ set core_margin 1.08
 set utilization_target 52
 set aspect_limit 1.3
 set macro_halo 2.16
+set macro_row_gap 0.144
 set pin_layer M5
 set pin_pitch 0.24
 
