@@ -17,6 +17,7 @@ PARTITION := cls_partition
 TOP := stevia_cls
 STAMP := scripts/stamp.sh
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+LATE_STAGES := clock route finish eco views
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 # A stage's log is kept in its folder and its tail shown on failure.
@@ -50,7 +51,16 @@ synth: $(B)/$(PARTITION)/synth.v
 
 # layout stages, each redone when the content of its inputs changes
 FLOW_ENV = FLOW_BLOCK=$* FLOW_OUT=$(B)/$*
-FLOW_INPUTS = $(FLOW_LIB) $(sort $(wildcard flow/$*/*.tcl)) $(wildcard constraints/$*.*.sdc) $(B)/release/macros.tcl
+FLOW_INPUTS = $(FLOW_LIB_EARLY) $(filter-out $(LATE_STAGES:%=flow/$*/%.tcl),$(sort $(wildcard flow/$*/*.tcl))) \
+    $(wildcard constraints/$*.*.sdc) $(B)/release/macros.tcl
+
+# The scripts of the stages after placement are no inputs of the floorplan
+# and placement.
+FLOW_LIB_LATE := $(addprefix flow/lib/,check_late_mode.tcl corners.tcl timing.tcl routed_picture.tcl $(LATE_STAGES:%=%.tcl))
+FLOW_LIB_EARLY := $(filter-out $(FLOW_LIB_LATE),$(FLOW_LIB))
+LATE_INPUTS = flow/lib/checks.tcl flow/lib/constraints.tcl flow/lib/save.tcl flow/lib/corners.tcl flow/lib/timing.tcl \
+    flow/lib/check_late_mode.tcl \
+    flow/$*/setup.tcl $(wildcard constraints/$*.*.sdc) $(B)/release/macros.tcl tools/tools.mk
 
 $(B)/%/floorplan.stamp: FORCE | $(B)/%/synth.v
 	@$(STAMP) $@ $(B)/$*/synth.v $(FLOW_INPUTS) tools/tools.mk
@@ -71,6 +81,55 @@ $(B)/%/2_place.odb: $(B)/%/place.stamp
 .PHONY: floorplan place
 floorplan: $(B)/$(PARTITION)/1_floorplan.odb
 place: $(B)/$(PARTITION)/2_place.odb
+
+# stages after placement, each checked in shift mode too
+$(B)/%/clock.stamp: FORCE | $(B)/%/2_place.odb
+	@$(STAMP) $@ $(B)/$*/2_place.def flow/lib/clock.tcl flow/$*/clock.tcl $(LATE_INPUTS)
+
+$(B)/%/3_clock.odb: $(B)/%/clock.stamp
+	$(call run,$(FLOW_ENV) $(PNR) flow/lib/clock.tcl,$(B)/$*/clock.log)
+	$(call run,$(FLOW_ENV) FLOW_STAGE=3_clock FLOW_MODE=shift $(PNR) flow/lib/check_late_mode.tcl,$(B)/$*/clock_shift.log)
+	@grep -h "^clock:" $(B)/$*/clock.log
+	@grep -h "^3_clock shift:" $(B)/$*/clock_shift.log
+
+$(B)/%/route.stamp: FORCE | $(B)/%/3_clock.odb
+	@$(STAMP) $@ $(B)/$*/3_clock.def flow/lib/route.tcl flow/$*/clock.tcl flow/$*/route.tcl $(LATE_INPUTS)
+
+$(B)/%/5_route.odb: $(B)/%/route.stamp
+	$(call run,$(FLOW_ENV) $(PNR) flow/lib/route.tcl,$(B)/$*/route.log)
+	$(call run,$(FLOW_ENV) FLOW_STAGE=5_route FLOW_MODE=shift $(PNR) flow/lib/check_late_mode.tcl,$(B)/$*/route_shift.log)
+	@grep -h "^groute\|^route:" $(B)/$*/route.log
+	@grep -h "^5_route shift:" $(B)/$*/route_shift.log
+
+.PHONY: clock route
+clock: $(B)/$(PARTITION)/3_clock.odb
+route: $(B)/$(PARTITION)/5_route.odb
+
+# fill and the final database, then its GDS with the cells' layouts
+$(B)/%/finish.stamp: FORCE | $(B)/%/5_route.odb
+	@$(STAMP) $@ $(B)/$*/5_route.def flow/lib/finish.tcl $(LATE_INPUTS)
+
+$(B)/%/6_final.odb: $(B)/%/finish.stamp
+	$(call run,$(FLOW_ENV) FLOW_SOURCE=5_route FLOW_STAGE=6_final $(PNR) flow/lib/finish.tcl,$(B)/$*/finish.log)
+	$(call run,$(FLOW_ENV) FLOW_STAGE=6_final FLOW_MODE=shift $(PNR) flow/lib/check_late_mode.tcl,$(B)/$*/finish_shift.log)
+	@grep -h "^6_final" $(B)/$*/finish.log $(B)/$*/finish_shift.log
+
+GDS_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(shell sed -n 's/^RELEASE_LEFS := //p' $(B)/release/macros.mk 2>/dev/null)
+GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The bucket macros have no layout and stay empty cells in the GDS.
+$(B)/%/6_final.gds: $(B)/%/6_final.odb scripts/stream_gds.py
+	$(call run,python3 scripts/stream_gds.py $(B)/$*/6_final.def $@.new $(GDS_LEFS) --tech $(PLATFORM)/KLayout/asap7.lyt \
+	    --cells $(GDS_CELLS) --black-box $(BLACK_BOXES_$*),$(B)/$*/gds.log)
+	mv $@.new $@
+	@cat $(B)/$*/gds.log
+
+BLACK_BOXES_$(PARTITION) = fakeram_256x64
+
+.PHONY: finish gds
+finish: $(B)/$(PARTITION)/6_final.odb
+gds: $(B)/$(PARTITION)/6_final.gds
 
 # checks of the placed partition
 .PHONY: check-floorplan check-withdrawn
