@@ -7,7 +7,7 @@ module stevia_tb;
   localparam int LATENCY = 48;
   localparam int CREDITS = 4;
   localparam int MAX_ERRORS = 20;
-  localparam int REPORT_TIMEOUT = 3000;
+  localparam int REPORT_TIMEOUT = 6000;
 
   logic clk;
   logic rst_n;
@@ -117,6 +117,12 @@ module stevia_tb;
   int headers_queued;
   int headers_in_flight;
   int max_steps;
+
+  // what the run reached, by table and slot
+  int tally_insert [TABLES][SLOTS];
+  int tally_delete [TABLES][SLOTS];
+  int tally_hit [TABLES][SLOTS];
+  int tally_merge [TABLES];
 
   // booking pattern of req_ready
   bit check_booking;
@@ -244,21 +250,30 @@ module stevia_tb;
     return key;
   endfunction
 
+  // A near miss changes one bit of one field that the rule compares.
+  function automatic logic [103:0] near_miss(input logic [127:0] rule_bits, input logic [103:0] key);
+    int field;
+    int position;
+    field = $urandom_range(0, 4);
+    position = -1;
+    if (field == 0 && rule_bits[23:18] != 6'd0) position = 72 + $urandom_range(32 - int'(rule_bits[23:18]), 31);
+    else if (field == 1 && rule_bits[17:12] != 6'd0) position = 40 + $urandom_range(32 - int'(rule_bits[17:12]), 31);
+    else if (field == 2 && !rule_bits[11]) position = 24 + $urandom_range(0, 15);
+    else if (field == 3 && !rule_bits[10]) position = 8 + $urandom_range(0, 15);
+    else if (!rule_bits[9]) position = $urandom_range(0, 7);
+    if (position >= 0) key[position] = ~key[position];
+    return key;
+  endfunction
+
   function automatic logic [103:0] lookup_key();
     logic [103:0] key;
+    logic [127:0] chosen;
     int choice;
-    int flipped;
     choice = $urandom_range(0, 99);
-    flipped = $urandom_range(72, 103);
-    if (focus.size() > 0 && choice < 75) begin
-      key = key_for(focus[$urandom_range(0, focus.size() - 1)]);
-      if (choice < 8) key[flipped] = ~key[flipped];
-    end else if (focus.size() > 0 && choice < 90) begin
-      key = key_for(focus[$urandom_range(0, focus.size() - 1)]);
-      key[39:0] = {$urandom, $urandom};
-    end else begin
-      key = {$urandom, $urandom, $urandom, $urandom};
-    end
+    if (focus.size() == 0 || choice >= 90) return {$urandom, $urandom, $urandom, $urandom};
+    chosen = focus[$urandom_range(0, focus.size() - 1)];
+    key = key_for(chosen);
+    if (choice < 30) key = near_miss(chosen, key);
     return key;
   endfunction
 
@@ -291,7 +306,10 @@ module stevia_tb;
       fail($sformatf("lookup %h: version %0d after a lookup that saw %0d", entry.tag, seen, last_lookup_version));
     last_lookup_version = seen;
     answer = model.lookup(entry.key, seen);
-    if (answer.hit) hits_checked++;
+    if (answer.hit) begin
+      hits_checked++;
+      tally_hit[answer.location[12:10]][answer.location[1:0]]++;
+    end
     if (data[31] !== answer.hit || data[30:22] !== answer.priority_value || data[12:0] !== answer.location)
       fail($sformatf("lookup %h from cycle %0d at version %0d: hit %0d priority %0d at %0d/%0d/%0d, expected hit %0d priority %0d at %0d/%0d/%0d",
                      entry.tag, entry.cycle, seen, data[31], data[30:22], data[12:10], data[9:2], data[1:0],
@@ -334,6 +352,12 @@ module stevia_tb;
     if (verbose)
       $display("cycle %0d: report %h status %h version %0d location %0d/%0d/%0d, key beat in cycle %0d", cycle,
                data[47:32], data[29:22], data[21:13], data[12:10], data[9:2], data[1:0], entry.cycle);
+    if (entry.report.status[3:0] == STATUS_INSERTED)
+      tally_insert[entry.report.location[12:10]][entry.report.location[1:0]]++;
+    if (entry.report.status[3:0] == STATUS_DELETED)
+      tally_delete[entry.report.location[12:10]][entry.report.location[1:0]]++;
+    if (entry.report.status[3:0] == STATUS_DELETED && entry.report.status[6:5] != 2'b00)
+      tally_merge[entry.report.location[12:10]]++;
     record.tag = entry.report.tag;
     record.status = entry.report.status;
     record.location = entry.report.location;
@@ -414,9 +438,11 @@ module stevia_tb;
     end
 
     // A booked token of cost k holds req_ready low for k cycles and books
-    // nothing for the next 4k. A run in which the configuration queue may
-    // have been full (8 beats or more not yet reported) is not judged.
-    if (unreported_beats >= 8) queue_full_until = cycle + 4;
+    // nothing for the next 4k. The queue can only fill when the bench has
+    // sent beats beyond its credits (stray beats or a fifth packet), so a
+    // low run near such a moment is not judged.
+    if (unreported_beats >= 8 && (headers_in_flight > CREDITS || unreported_beats > 2 * headers_in_flight))
+      queue_full_until = cycle + 4;
     if (req_ready === 1'b0) begin
       if (previous_ready) run_exempt = !check_booking || cycle <= queue_full_until;
       if (cycle <= queue_full_until) run_exempt = 1;
@@ -593,12 +619,13 @@ module stevia_tb;
     while (find_received(tag) < 0) @(negedge clk);
   endtask
 
+  // the scenario reached the case that it was written for
   function automatic void expect_status(input logic [15:0] tag, input logic [7:0] status);
     int index;
     index = find_received(tag);
-    if (index < 0) $display("MISMATCH cycle %0d: no report seen for %h", cycle, tag);
+    if (index < 0) fail($sformatf("no report seen for %h", tag));
     else if (received[index].status != status)
-      $display("note: packet %h reported status %h, the scenario meant %h", tag, received[index].status, status);
+      fail($sformatf("packet %h ended with status %h, the run was written for %h", tag, received[index].status, status));
   endfunction
 
   task automatic pulse_reset(input int length);
@@ -619,6 +646,10 @@ module stevia_tb;
     $display("cycles %0d, lookups %0d (%0d hits), reports %0d, most version steps in one packet %0d",
              cycle, lookups_checked, hits_checked, reports_received, max_steps);
     if (max_steps > 7) fail($sformatf("model took %0d version steps for one packet", max_steps));
+    if (verbose)
+      for (int t = 0; t < TABLES; t++)
+        $display("table %0d: inserts %p, deletes %p, hits %p, merges or disables %0d", t, tally_insert[t],
+                 tally_delete[t], tally_hit[t], tally_merge[t]);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL with %0d mismatches", errors);
     $finish;
@@ -781,32 +812,251 @@ module stevia_tb;
     end
   endtask
 
-  // inserts, deletes and a split with credits kept full, at full lookup rate
-  task automatic run_booking();
+  // rules for the random run
+  localparam int LOW_BUCKETS = 24;
+
+  logic [127:0] pool_base [TABLES][2];
+  directory_t pool_mask [TABLES];
+  int table_inserts [TABLES];
+
+  function automatic directory_t mask_of(input logic [127:0] rule_bits);
+    directory_t mask;
+    mask = '0;
+    mask.enabled = 1;
+    mask.src_len = rule_bits[23:18];
+    mask.dst_len = rule_bits[17:12];
+    mask.exact_src_port = !rule_bits[11];
+    mask.exact_dst_port = !rule_bits[10];
+    mask.exact_proto = !rule_bits[9];
+    return mask;
+  endfunction
+
+  // A merge reads slot 0 of every bucket up to the rule's, so the rules of
+  // this run sit in low buckets to keep merges short.
+  function automatic logic [127:0] low_bucket_beat(input directory_t mask);
+    logic [127:0] beat;
+    for (int attempt = 0; attempt < 4000; attempt++) begin
+      beat = random_beat();
+      if (bucket_of(beat[127:24], mask) < LOW_BUCKETS) break;
+    end
+    return beat;
+  endfunction
+
+  // Each shape is incompatible with every shape before it, so each one
+  // splits into a table of its own.
+  function automatic logic [127:0] shape_rule(input int shape);
+    logic [127:0] result;
+    logic [14:0] fields;
+    case (shape)
+      0: fields = {6'd24, 6'd24, 3'b000};
+      1: fields = {6'd16, 6'd24, 3'b000};
+      2: fields = {6'd24, 6'd16, 3'b000};
+      3: fields = {6'd24, 6'd24, 3'b100};
+      4: fields = {6'd24, 6'd24, 3'b010};
+      5: fields = {6'd24, 6'd24, 3'b001};
+      6: fields = {6'd8, 6'd8, 3'b000};
+      default: fields = {6'd0, 6'd0, 3'b111};
+    endcase
+    result = random_beat();
+    result[23:9] = fields;
+    result = low_bucket_beat(mask_of(result));
+    result[23:9] = fields;
+    return result;
+  endfunction
+
+  // new pools when a table is enabled with another mask
+  function automatic void refresh_pools(input int table_index);
+    directory_t mask;
+    mask = model.directory[table_index];
+    mask.max_priority = '0;
+    if (pool_mask[table_index] !== mask) begin
+      pool_mask[table_index] = mask;
+      pool_base[table_index][0] = low_bucket_beat(mask);
+      pool_base[table_index][1] = low_bucket_beat(mask);
+    end
+  endfunction
+
+  function automatic int pool_bucket(input int table_index, input int pool);
+    refresh_pools(table_index);
+    return bucket_of(pool_base[table_index][pool][127:24], model.directory[table_index]);
+  endfunction
+
+  // A rule for one pooled bucket of a table, preferably one that no
+  // earlier table can take.
+  function automatic logic [127:0] table_rule(input int table_index, input int pool);
+    directory_t mask;
     logic [127:0] base;
-    logic [127:0] spread [12];
-    logic [127:0] crowd [5];
-    watchdog_cycles = 5000;
+    logic [127:0] candidate;
+    logic [31:0] keep;
+    bit earlier;
+    refresh_pools(table_index);
+    mask = model.directory[table_index];
+    base = pool_base[table_index][pool];
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      candidate = random_beat();
+      keep = address_mask(mask.src_len);
+      candidate[127:96] = (base[127:96] & keep) | (candidate[127:96] & ~keep);
+      keep = address_mask(mask.dst_len);
+      candidate[95:64] = (base[95:64] & keep) | (candidate[95:64] & ~keep);
+      candidate[23:18] = mask.src_len + $urandom_range(0, 32 - int'(mask.src_len));
+      candidate[17:12] = mask.dst_len + $urandom_range(0, 32 - int'(mask.dst_len));
+      if (mask.exact_src_port) candidate[63:48] = base[63:48];
+      if (mask.exact_dst_port) candidate[47:32] = base[47:32];
+      if (mask.exact_proto) candidate[31:24] = base[31:24];
+      candidate[11] = !mask.exact_src_port && candidate[11];
+      candidate[10] = !mask.exact_dst_port && candidate[10];
+      candidate[9] = !mask.exact_proto && candidate[9];
+      if ($urandom_range(0, 3) == 0) candidate[8:0] = 9'd100;
+      earlier = 0;
+      for (int t = 0; t < table_index; t++)
+        if (model.directory[t].enabled && compatible(candidate, model.directory[t])) earlier = 1;
+      if (!earlier) break;
+    end
+    return candidate;
+  endfunction
+
+  function automatic int filled(input int table_index, input int bucket);
+    int count;
+    count = 0;
+    for (int s = 0; s < SLOTS; s++)
+      if (!is_empty(model.slot_at(table_index, bucket, s))) count++;
+    return count;
+  endfunction
+
+  // lookups aim at the rules now held in the pooled buckets
+  function automatic void refocus();
+    logic [127:0] slot;
+    focus.delete();
+    for (int t = 0; t < TABLES; t++)
+      if (model.directory[t].enabled)
+        for (int pool = 0; pool < 2; pool++)
+          for (int s = 0; s < SLOTS; s++) begin
+            slot = model.slot_at(t, pool_bucket(t, pool), s);
+            if (!is_empty(slot)) focus.push_back(slot);
+          end
+  endfunction
+
+  // a rule that the model holds in a table, from its pooled buckets if it can
+  function automatic bit live_rule(input int table_index, output logic [127:0] found);
+    int b;
+    int first;
+    logic [127:0] slot;
+    found = '0;
+    if (!model.directory[table_index].enabled) return 0;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      b = pool_bucket(table_index, $urandom_range(0, 1));
+      slot = model.slot_at(table_index, b, $urandom_range(0, SLOTS - 1));
+      if (!is_empty(slot)) begin
+        found = slot;
+        return 1;
+      end
+    end
+    first = $urandom_range(0, BUCKETS - 1);
+    for (int i = 0; i < BUCKETS; i++) begin
+      b = (first + i) % BUCKETS;
+      for (int s = 0; s < SLOTS; s++) begin
+        slot = model.slot_at(table_index, b, s);
+        if (!is_empty(slot)) begin
+          found = slot;
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // half the time the enabled table that has had the fewest inserts
+  function automatic int pick_table();
+    int t;
+    int best;
+    best = -1;
+    if ($urandom_range(0, 1) == 0) begin
+      for (int i = 0; i < TABLES; i++)
+        if (model.directory[i].enabled && (best < 0 || table_inserts[i] < table_inserts[best])) best = i;
+      if (best >= 0) return best;
+    end
+    for (int attempt = 0; attempt < 32; attempt++) begin
+      t = $urandom_range(0, TABLES - 1);
+      if (model.directory[t].enabled) return t;
+    end
+    return 0;
+  endfunction
+
+  task automatic wait_sent();
+    while (config_beats.size() > 0) @(negedge clk);
+  endtask
+
+  // Random packets over all eight tables, four in flight, at full lookup
+  // rate, then every table thinned to one rule (a merge) and to none.
+  task automatic run_booking();
+    logic [127:0] picked;
+    int choice;
+    int gap;
+    int flipped;
+    int t;
+    int primary;
+    int order [TABLES];
+    watchdog_cycles = 34000;
     lookup_stream = 1;
     pulse_reset(8);
-    base = rule(ip(10, 0, 0, 0), 16, ip(20, 0, 0, 0), 8, 80, 443, 6, 3'b000, 10);
-    insert(base);
-    for (int i = 0; i < 12; i++) begin
-      spread[i] = rule(ip(10, 1 + i, i, 0), 24, ip(20, i, 0, 0), 8 + i, 80, 443, 6, 3'b000, $urandom_range(1, 500));
-      insert(spread[i], $urandom_range(0, 2));
-      if (i % 3 == 2) remove(spread[i - 1], $urandom_range(0, 1));
-      if (i % 4 == 3) sync();
+    foreach (table_inserts[i]) table_inserts[i] = 0;
+
+    // eight splits, each waiting for its table's sweep
+    for (int shape = 0; shape < TABLES; shape++) insert(shape_rule(shape));
+    wait_sent();
+
+    // Each table's first pooled bucket is kept full and churned, so every
+    // slot position sees inserts, deletes and lookups.
+    while (cycle < 20000) begin
+      wait_sent();
+      refocus();
+      choice = $urandom_range(0, 99);
+      gap = $urandom_range(0, 3) == 0 ? $urandom_range(1, 3) : 0;
+      flipped = $urandom_range(0, 127);
+      t = pick_table();
+      primary = pool_bucket(t, 0);
+      if (filled(t, primary) < SLOTS && choice < 70) begin
+        insert(table_rule(t, 0), gap);
+        table_inserts[t]++;
+      end else if (filled(t, primary) == SLOTS && choice < 55) begin
+        remove(model.slot_at(t, primary, $urandom_range(0, SLOTS - 1)), gap);
+      end else if (choice < 75) begin
+        insert(table_rule(t, 1), gap);
+        table_inserts[t]++;
+      end else if (choice < 85 && live_rule(t, picked)) begin
+        picked[flipped] = ~picked[flipped];
+        remove(picked, gap);
+      end else if (choice < 93 && model.occupancy(t) > 2 && live_rule(t, picked)) begin
+        remove(picked, gap);
+      end else begin
+        sync(gap);
+      end
     end
-    remove(spread[0] ^ 128'd1);
-    for (int i = 0; i < 5; i++)
-      crowd[i] = rule(ip(10, 20, i, 0), 24 + i, ip(20, 1, 0, 0), 16, 80, 443, 6, 3'b000, 100 + 50 * (i % 2));
-    for (int i = 0; i < 5; i++) insert(crowd[i], i % 2);
-    remove(spread[4]);
-    insert(spread[1], 1);
-    sync();
-    remove(crowd[2]);
-    insert(crowd[2] ^ {8'd0, 8'd7, 112'd0});
-    remove(spread[7]);
+
+    // Thin each table out. Once two tables are free, a full bucket of the
+    // highest enabled table overflows and splits into one of them.
+    foreach (order[i]) order[i] = i;
+    order.shuffle();
+    foreach (order[i]) begin
+      t = order[i];
+      wait_sent();
+      while (model.directory[t].enabled && live_rule(t, picked)) begin
+        refocus();
+        remove(picked, $urandom_range(0, 1));
+        wait_sent();
+      end
+      if (i == 1) begin
+        t = TABLES - 1;
+        while (t > 0 && !model.directory[t].enabled) t--;
+        primary = pool_bucket(t, 0);
+        for (int extra = 0; extra < 6 && filled(t, primary) < SLOTS; extra++) begin
+          insert(table_rule(t, 0));
+          wait_sent();
+        end
+        insert(table_rule(t, 0));
+        wait_sent();
+      end
+    end
     wait_quiet();
   endtask
 
@@ -972,6 +1222,16 @@ module stevia_tb;
     queue_beat(header_beat(OPCODE_INSERT, 16'h0200, good), 1);
     queue_beat(key_beat(16'h0201, good));
     sync();
+    wait_quiet();
+
+    // An unknown beat between a header and its key is reported alone, and
+    // the header stays pending for its key.
+    queue_beat(header_beat(OPCODE_SYNC, 16'h0300, good), 1);
+    beat = random_beat();
+    beat[127:120] = 8'h5A;
+    beat[119:104] = 16'h0300;
+    queue_beat(beat);
+    queue_beat(key_beat(16'h0300, good));
     wait_quiet();
 
     // opcodes outside 1 to 3
