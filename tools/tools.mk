@@ -12,6 +12,12 @@ PNR = laypnr -threads $(THREADS) -no_splash -exit
 # simulation: $(SIM) -f FILES.f --top TOP --seed N
 SIM = poppy sim
 
+# the same with pinned threads, and for netlists from X with the cells'
+# timing off and a time unit for files that give none
+SIM_THREADS ?= 4
+SIM_PINNED = $(SIM) --threads $(SIM_THREADS)
+SIM_NETLIST = $(SIM_PINNED) -nospecify --timescale 1ns/1ps
+
 # equivalence: $(EQUIV_REF) writes the RTL reference, $(EQUIV) runs a job file,
 # $(EQUIV_NETLIST) TOP NETLIST STAGES SOURCES OUT proves a netlist equal to the RTL
 EQUIV_REF = gatesyn ref
