@@ -58,9 +58,9 @@ FLOW_INPUTS = $(FLOW_LIB_EARLY) $(filter-out $(LATE_STAGES:%=flow/$*/%.tcl),$(so
 # and placement.
 FLOW_LIB_LATE := $(addprefix flow/lib/,check_late_mode.tcl corners.tcl timing.tcl routed_picture.tcl $(LATE_STAGES:%=%.tcl))
 FLOW_LIB_EARLY := $(filter-out $(FLOW_LIB_LATE),$(FLOW_LIB))
-LATE_INPUTS = flow/lib/checks.tcl flow/lib/constraints.tcl flow/lib/save.tcl flow/lib/corners.tcl flow/lib/timing.tcl \
-    flow/lib/check_late_mode.tcl \
-    flow/$*/setup.tcl $(wildcard constraints/$*.*.sdc) $(B)/release/macros.tcl tools/tools.mk
+late_inputs = flow/lib/checks.tcl flow/lib/constraints.tcl flow/lib/save.tcl flow/lib/corners.tcl flow/lib/timing.tcl \
+    flow/lib/check_late_mode.tcl flow/$(1)/setup.tcl $(wildcard constraints/$(1).*.sdc) $(B)/release/macros.tcl tools/tools.mk
+LATE_INPUTS = $(call late_inputs,$*)
 
 $(B)/%/floorplan.stamp: FORCE | $(B)/%/synth.v
 	@$(STAMP) $@ $(B)/$*/synth.v $(FLOW_INPUTS) tools/tools.mk
@@ -127,6 +127,30 @@ $(B)/%/6_final.gds: $(B)/%/6_final.odb scripts/stream_gds.py
 
 BLACK_BOXES_$(PARTITION) = fakeram_256x64
 
+# views of the routed partition for the top, one session a corner; the kit
+# has one set of extraction rules, so each corner's SPEF is the stage's own
+FINAL_STAGE ?= 6_final
+VIEW_CORNERS := SS FF TT
+VIEWS := $(B)/$(PARTITION)/views
+
+$(VIEWS)/routed.stamp: FORCE | $(B)/$(PARTITION)/$(FINAL_STAGE).gds
+	@$(STAMP) $@ $(B)/$(PARTITION)/$(FINAL_STAGE).def $(B)/$(PARTITION)/$(FINAL_STAGE).gds flow/lib/views.tcl \
+	    $(call late_inputs,$(PARTITION)) -w "$(FINAL_STAGE) $(VIEW_CORNERS)"
+
+$(VIEWS)/routed.done: $(VIEWS)/routed.stamp
+	@for corner in $(VIEW_CORNERS); do \
+	    FLOW_BLOCK=$(PARTITION) FLOW_OUT=$(B)/$(PARTITION) FLOW_STAGE=$(FINAL_STAGE) FLOW_CORNERS=$$corner FLOW_ALL_CORNERS="$(VIEW_CORNERS)" \
+	        $(PNR) flow/lib/views.tcl > $(VIEWS)/routed_$$corner.log 2>&1 || { tail -n 30 $(VIEWS)/routed_$$corner.log; exit 1; }; \
+	    cp $(B)/$(PARTITION)/$(FINAL_STAGE).spef $(VIEWS)/$(PARTITION)_$$(echo $$corner | tr A-Z a-z).spef.new; \
+	done
+	cp $(B)/$(PARTITION)/$(FINAL_STAGE).gds $(VIEWS)/$(PARTITION).gds.new
+	@for file in $(VIEWS)/*.new; do mv $$file $${file%.new}; done
+	@grep -h "^views:" $(VIEWS)/routed_*.log
+	touch $@
+
+.PHONY: views
+views: $(VIEWS)/routed.done
+
 .PHONY: finish gds
 finish: $(B)/$(PARTITION)/6_final.odb
 gds: $(B)/$(PARTITION)/6_final.gds
@@ -169,12 +193,18 @@ equiv: $(B)/$(PARTITION)/2_place.odb
 	@grep -h "Verdict" $(B)/$(PARTITION)/equiv.log | sed 's/.*Verdict/Verdict/' | cut -c1-100
 
 # layout picture for the documents
-.PHONY: picture
+.PHONY: picture routed-picture
 picture: $(B)/$(PARTITION)/2_place.odb
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(B)/$(PARTITION)/2_place.def FLOW_PICTURE=$(B)/$(PARTITION)/placed.png \
 	    openroad -no_splash -exit flow/lib/picture.tcl > $(B)/$(PARTITION)/picture.log 2>&1
 	convert $(B)/$(PARTITION)/placed.png -resize 900x900 -colors 128 doc/images/$(PARTITION)_placed.png
+
+routed-picture: $(B)/$(PARTITION)/$(FINAL_STAGE).odb
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(B)/$(PARTITION)/$(FINAL_STAGE).def FLOW_PICTURE=$(B)/$(PARTITION)/routed.png \
+	    openroad -threads $(THREADS) -no_splash -exit flow/lib/routed_picture.tcl > $(B)/$(PARTITION)/routed_picture.log 2>&1
+	convert $(B)/$(PARTITION)/routed.png -resize 900x900 -colors 128 doc/images/$(PARTITION)_routed.png
 
 # what CI runs of the layout
 .PHONY: ci-flow

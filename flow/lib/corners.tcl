@@ -1,6 +1,6 @@
-# Technology, cells and macros of the release at the slow and fast corners.
-# Setup is repaired at SS and hold at FF, so the stages after placement
-# carry both.
+# Technology, cells and macros of the release at the slow and fast corners,
+# or at those of FLOW_CORNERS. Setup is repaired at SS and hold at FF, so
+# the stages after placement carry both.
 set platform $::env(FLOW_HOME)/platforms/asap7
 source build/release/macros.tcl
 
@@ -11,6 +11,7 @@ foreach vt {R L SL} {
 foreach lef $release_lefs { read_lef $lef }
 
 set flow_corners {SS FF}
+if {[info exists ::env(FLOW_CORNERS)]} { set flow_corners $::env(FLOW_CORNERS) }
 define_corners {*}$flow_corners
 set nldm $platform/lib/NLDM
 foreach corner $flow_corners {
