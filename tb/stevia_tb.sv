@@ -93,6 +93,7 @@ module stevia_tb;
   int item_versions [$];
   beat_t config_beats [$];
   logic [127:0] focus [$];
+  int focus_table [$];
 
   // monitor state
   int cycle;
@@ -250,30 +251,36 @@ module stevia_tb;
     return key;
   endfunction
 
-  // A near miss changes one bit of one field that the rule compares.
-  function automatic logic [103:0] near_miss(input logic [127:0] rule_bits, input logic [103:0] key);
-    int field;
+  // A near miss changes one bit that the rule compares. Bits that the
+  // table hashes move the lookup to another bucket, so the bits that only
+  // the slot compare sees are preferred.
+  function automatic logic [103:0] near_miss(input logic [127:0] rule_bits, input int table_index,
+                                             input logic [103:0] key);
+    directory_t mask;
+    int positions [$];
     int position;
-    field = $urandom_range(0, 4);
-    position = -1;
-    if (field == 0 && rule_bits[23:18] != 6'd0) position = 72 + $urandom_range(32 - int'(rule_bits[23:18]), 31);
-    else if (field == 1 && rule_bits[17:12] != 6'd0) position = 40 + $urandom_range(32 - int'(rule_bits[17:12]), 31);
-    else if (field == 2 && !rule_bits[11]) position = 24 + $urandom_range(0, 15);
-    else if (field == 3 && !rule_bits[10]) position = 8 + $urandom_range(0, 15);
-    else if (!rule_bits[9]) position = $urandom_range(0, 7);
-    if (position >= 0) key[position] = ~key[position];
+    mask = '0;
+    if (table_index >= 0) mask = model.directory[table_index];
+    for (int k = int'(mask.src_len); k < int'(rule_bits[23:18]) && k < 32; k++) positions.push_back(72 + 31 - k);
+    for (int k = int'(mask.dst_len); k < int'(rule_bits[17:12]) && k < 32; k++) positions.push_back(40 + 31 - k);
+    if (!rule_bits[11] && !mask.exact_src_port) for (int k = 0; k < 16; k++) positions.push_back(24 + k);
+    if (!rule_bits[10] && !mask.exact_dst_port) for (int k = 0; k < 16; k++) positions.push_back(8 + k);
+    if (!rule_bits[9] && !mask.exact_proto) for (int k = 0; k < 8; k++) positions.push_back(k);
+    if (positions.size() == 0) return {$urandom, $urandom, $urandom, $urandom};
+    position = positions[$urandom_range(0, positions.size() - 1)];
+    key[position] = ~key[position];
     return key;
   endfunction
 
   function automatic logic [103:0] lookup_key();
     logic [103:0] key;
-    logic [127:0] chosen;
+    int chosen;
     int choice;
     choice = $urandom_range(0, 99);
     if (focus.size() == 0 || choice >= 90) return {$urandom, $urandom, $urandom, $urandom};
-    chosen = focus[$urandom_range(0, focus.size() - 1)];
-    key = key_for(chosen);
-    if (choice < 30) key = near_miss(chosen, key);
+    chosen = $urandom_range(0, focus.size() - 1);
+    key = key_for(focus[chosen]);
+    if (choice < 35) key = near_miss(focus[chosen], focus_table[chosen], key);
     return key;
   endfunction
 
@@ -595,6 +602,7 @@ module stevia_tb;
   task automatic insert(input logic [127:0] rule_bits, input int gap = 0);
     send(OPCODE_INSERT, rule_bits, gap);
     focus.push_back(rule_bits);
+    focus_table.push_back(-1);
   endtask
 
   task automatic remove(input logic [127:0] rule_bits, input int gap = 0);
@@ -923,16 +931,20 @@ module stevia_tb;
     return count;
   endfunction
 
-  // lookups aim at the rules now held in the pooled buckets
+  // lookups aim at every rule that the model holds, moved ones included
   function automatic void refocus();
     logic [127:0] slot;
     focus.delete();
+    focus_table.delete();
     for (int t = 0; t < TABLES; t++)
       if (model.directory[t].enabled)
-        for (int pool = 0; pool < 2; pool++)
+        for (int b = 0; b < BUCKETS; b++)
           for (int s = 0; s < SLOTS; s++) begin
-            slot = model.slot_at(t, pool_bucket(t, pool), s);
-            if (!is_empty(slot)) focus.push_back(slot);
+            slot = model.slot_at(t, b, s);
+            if (!is_empty(slot)) begin
+              focus.push_back(slot);
+              focus_table.push_back(t);
+            end
           end
   endfunction
 
@@ -963,6 +975,15 @@ module stevia_tb;
       end
     end
     return 0;
+  endfunction
+
+  // the enabled table that holds a rule, or -1
+  function automatic int holder(input logic [127:0] rule_bits);
+    if (is_empty(rule_bits)) return -1;
+    for (int t = 0; t < TABLES; t++)
+      if (model.directory[t].enabled && compatible(rule_bits, model.directory[t]))
+        if (model.find_slot(t, model.rule_bucket(rule_bits, t), rule_bits) >= 0) return t;
+    return -1;
   endfunction
 
   // half the time the enabled table that has had the fewest inserts
@@ -996,6 +1017,9 @@ module stevia_tb;
     int t;
     int primary;
     int order [TABLES];
+    logic [TABLES-1:0] thinned;
+    int destination;
+    logic [127:0] remaining;
     watchdog_cycles = 34000;
     lookup_stream = 1;
     pulse_reset(8);
@@ -1033,19 +1057,36 @@ module stevia_tb;
       end
     end
 
-    // Thin each table out. Once two tables are free, a full bucket of the
-    // highest enabled table overflows and splits into one of them.
+    // Thin each table out, next the one that took the last merged rule.
+    // Once two tables are free, a full bucket of the highest enabled table
+    // overflows and splits into one of them.
     foreach (order[i]) order[i] = i;
     order.shuffle();
-    foreach (order[i]) begin
-      t = order[i];
+    thinned = '0;
+    destination = -1;
+    for (int round = 0; round < TABLES; round++) begin
+      t = destination;
+      if (t < 0 || thinned[t]) begin
+        t = 0;
+        while (thinned[order[t]]) t++;
+        t = order[t];
+      end
+      thinned[t] = 1'b1;
+      remaining = '0;
       wait_sent();
       while (model.directory[t].enabled && live_rule(t, picked)) begin
         refocus();
+        if (model.occupancy(t) == 2) begin
+          remaining = picked;
+          for (int b = 0; b < BUCKETS; b++)
+            for (int s = 0; s < SLOTS; s++)
+              if (!is_empty(model.slot_at(t, b, s)) && model.slot_at(t, b, s) !== picked) remaining = model.slot_at(t, b, s);
+        end
         remove(picked, $urandom_range(0, 1));
         wait_sent();
       end
-      if (i == 1) begin
+      destination = holder(remaining);
+      if (round == 1) begin
         t = TABLES - 1;
         while (t > 0 && !model.directory[t].enabled) t--;
         primary = pool_bucket(t, 0);
@@ -1169,6 +1210,7 @@ module stevia_tb;
     wait_cycles(20);
     send(OPCODE_INSERT, rules[0], 0, 0);
     focus.push_back(rules[0]);
+    focus_table.push_back(-1);
     for (int i = 1; i < 16; i++) begin
       case (i % 4)
         0: send(OPCODE_SYNC, random_beat(), i % 3, 0);
@@ -1176,6 +1218,7 @@ module stevia_tb;
         default: begin
           send(OPCODE_INSERT, rules[i % 8], i % 2, 0);
           focus.push_back(rules[i % 8]);
+          focus_table.push_back(-1);
         end
       endcase
     end
