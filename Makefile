@@ -56,10 +56,11 @@ FLOW_INPUTS = $(FLOW_LIB_EARLY) $(filter-out $(LATE_STAGES:%=flow/$*/%.tcl),$(so
 
 # The scripts of the stages after placement are no inputs of the floorplan
 # and placement.
-FLOW_LIB_LATE := $(addprefix flow/lib/,check_late_mode.tcl corners.tcl timing.tcl routed_picture.tcl $(LATE_STAGES:%=%.tcl))
+FLOW_LIB_LATE := $(addprefix flow/lib/,check_late_mode.tcl corners.tcl netlist_checks.tcl timing.tcl routed_picture.tcl \
+    $(LATE_STAGES:%=%.tcl))
 FLOW_LIB_EARLY := $(filter-out $(FLOW_LIB_LATE),$(FLOW_LIB))
 late_inputs = flow/lib/checks.tcl flow/lib/constraints.tcl flow/lib/save.tcl flow/lib/corners.tcl flow/lib/timing.tcl \
-    flow/lib/check_late_mode.tcl flow/$(1)/setup.tcl $(wildcard constraints/$(1).*.sdc) $(B)/release/macros.tcl tools/tools.mk
+    flow/lib/check_late_mode.tcl flow/lib/netlist_checks.tcl flow/$(1)/setup.tcl $(wildcard constraints/$(1).*.sdc) $(B)/release/macros.tcl tools/tools.mk
 LATE_INPUTS = $(call late_inputs,$*)
 
 $(B)/%/floorplan.stamp: FORCE | $(B)/%/synth.v
@@ -184,6 +185,13 @@ test-place-checks: $(B)/$(PARTITION)/2_place.odb
 	grep -q "overlaps" $(B)/$(PARTITION)/planted.log
 	grep -q "/VSS is not connected" $(B)/$(PARTITION)/planted.log
 	@echo "test-place-checks: the placement checks refused every planted fault"
+
+# The netlist checks of the later stages must refuse a planted fault.
+.PHONY: test-late-checks
+test-late-checks: $(B)/$(PARTITION)/3_clock.odb
+	! FLOW_OUT=$(B)/$(PARTITION) $(PNR) tests/cases/late_checks/plant.tcl > $(B)/$(PARTITION)/planted_late.log 2>&1
+	grep -q "1 nets share an instance's name: macro_clk_root" $(B)/$(PARTITION)/planted_late.log
+	@echo "test-late-checks: the netlist checks refused the planted fault"
 
 # equivalence of the placed netlist with the RTL, in function
 .PHONY: equiv

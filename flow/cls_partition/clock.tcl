@@ -96,7 +96,7 @@ proc clock_tree_finish {} {
         set input [$root findITerm A]
         set net [$input getNet]
         $input disconnect
-        set feed [odb::dbNet_create $block macro_clk_delay$count]
+        set feed [odb::dbNet_create $block macro_clk_delayed$count]
         $feed setSigType CLOCK
         $input connect $feed
         set delay [place_buffer [lindex $::macro_delay_buffers 0] macro_clk_delay$count $root_location $net $feed]

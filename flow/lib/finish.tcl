@@ -7,6 +7,7 @@ set stage $::env(FLOW_STAGE)
 source flow/lib/corners.tcl
 source flow/lib/constraints.tcl
 source flow/lib/checks.tcl
+source flow/lib/netlist_checks.tcl
 source flow/lib/save.tcl
 source flow/lib/timing.tcl
 source flow/$block_name/setup.tcl
@@ -33,6 +34,7 @@ if {$violations} { check_failed "$violations router violations after fill (repor
 
 check_constraints func
 check_macros
+check_names
 check_supplies {VDD VSS}
 save_stage $stage
 

@@ -5,6 +5,7 @@ set out $::env(FLOW_OUT)
 source flow/lib/corners.tcl
 source flow/lib/constraints.tcl
 source flow/lib/checks.tcl
+source flow/lib/netlist_checks.tcl
 source flow/lib/save.tcl
 source flow/lib/timing.tcl
 source flow/$block_name/setup.tcl
@@ -55,6 +56,7 @@ if {$antennas} { check_failed "$antennas antenna violations" }
 
 check_constraints func
 check_macros
+check_names
 check_supplies {VDD VSS}
 save_stage 5_route
 
