@@ -2,24 +2,49 @@
 # The stages are the Makefile's own pattern rules; this file adds the views
 # that the top reads in place of the partition and the checks of the top.
 
-TOP_VIEWS := $(B)/cls_partition/views
-TOP_VIEW_STAGE ?= 2_place
+TOP_VIEWS := $(B)/top_views
 TOP_VIEW_DONE := $(TOP_VIEWS)/views.done
 TOP_VIEW_CORNERS := SS FF TT
+TOP_VIEW_FILES := $(TOP_VIEWS)/cls_partition.lef $(foreach corner,ss ff tt,$(TOP_VIEWS)/cls_partition_$(corner).lib)
 
 # partition views, the abstract and one timing view for each corner that
-# sign-off times: slow for setup, fast for hold, typical for power
-$(TOP_VIEWS)/views.stamp: FORCE | $(B)/cls_partition/$(TOP_VIEW_STAGE).odb
-	@$(STAMP) $@ $(B)/cls_partition/$(TOP_VIEW_STAGE).def scripts/top_partition_views.tcl flow/cls_partition/setup.tcl \
-	    $(wildcard constraints/cls_partition.*.sdc) $(B)/release/macros.tcl -w "$(TOP_VIEW_STAGE)" -w "$(TOP_VIEW_CORNERS)"
+# sign-off times: slow for setup, fast for hold, typical for power.
+# TOP_VIEW_FROM=placed writes them from the placed partition; routed copies
+# the routed partition's own views and GDS. Neither builds the partition:
+# its stages belong to its own make calls.
+TOP_VIEW_FROM ?= routed
+TOP_VIEW_STAGE ?= 2_place
+TOP_ROUTED_VIEWS ?= $(B)/cls_partition/views
+TOP_ROUTED_GDS ?= $(TOP_ROUTED_VIEWS)/cls_partition.gds
+
+ifeq ($(TOP_VIEW_FROM),routed)
+TOP_VIEW_SOURCES = $(TOP_ROUTED_VIEWS)/cls_partition.lef $(foreach corner,ss ff tt,$(TOP_ROUTED_VIEWS)/cls_partition_$(corner).lib) \
+    $(TOP_ROUTED_GDS)
+else
+TOP_VIEW_SOURCES = $(B)/cls_partition/$(TOP_VIEW_STAGE).def scripts/top_partition_views.tcl flow/cls_partition/setup.tcl \
+    $(wildcard constraints/cls_partition.*.sdc) $(B)/release/macros.tcl
+endif
+
+$(TOP_VIEWS)/views.stamp: FORCE
+	@for file in $(TOP_VIEW_SOURCES); do \
+	    test -f $$file || { echo "top-views: no $$file; the partition's own make calls build it"; exit 1; }; \
+	done
+	@$(STAMP) $@ $(TOP_VIEW_SOURCES) -w "$(TOP_VIEW_FROM) $(TOP_VIEW_STAGE) $(TOP_VIEW_CORNERS)"
 
 $(TOP_VIEW_DONE): $(TOP_VIEWS)/views.stamp
+ifeq ($(TOP_VIEW_FROM),routed)
+	cp $(TOP_ROUTED_VIEWS)/cls_partition.lef $(foreach corner,ss ff tt,$(TOP_ROUTED_VIEWS)/cls_partition_$(corner).lib) $(TOP_VIEWS)/
+	cp $(TOP_ROUTED_GDS) $(TOP_VIEWS)/cls_partition.gds
+else
 	@for corner in $(TOP_VIEW_CORNERS); do \
-	    VIEW_CORNER=$$corner VIEW_STAGE=$(TOP_VIEW_STAGE) $(PNR) scripts/top_partition_views.tcl > $(TOP_VIEWS)/views_$$corner.log 2>&1 \
-	        || { tail -n 30 $(TOP_VIEWS)/views_$$corner.log; exit 1; }; \
+	    VIEW_OUT=$(TOP_VIEWS) VIEW_CORNER=$$corner VIEW_STAGE=$(TOP_VIEW_STAGE) $(PNR) scripts/top_partition_views.tcl \
+	        > $(TOP_VIEWS)/views_$$corner.log 2>&1 || { tail -n 30 $(TOP_VIEWS)/views_$$corner.log; exit 1; }; \
 	done
 	@for file in $(TOP_VIEWS)/*.new; do mv $$file $${file%.new}; done
+	rm -f $(TOP_VIEWS)/cls_partition.gds
 	@grep -h "^views:" $(TOP_VIEWS)/views_*.log
+endif
+	@echo "$(TOP_VIEW_FROM)" > $(TOP_VIEWS)/source.txt
 	touch $@
 
 .PHONY: top-views
@@ -29,8 +54,11 @@ top-views: $(TOP_VIEW_DONE)
 $(B)/stevia_cls/synth.stamp $(B)/stevia_cls/synth.v: SYNTH_ARGS_stevia_cls = blackbox=cls_partition views=$(TOP_VIEWS)/cls_partition_ss.lib
 $(B)/stevia_cls/synth.v: $(TOP_VIEW_DONE)
 
-# layout stages read the views too
-$(B)/stevia_cls/1_floorplan.odb $(B)/stevia_cls/2_place.odb: $(TOP_VIEW_DONE)
+# Layout stages read the views too, so their content is an input of every
+# stage.
+$(B)/stevia_cls/1_floorplan.odb $(B)/stevia_cls/2_place.odb: | $(TOP_VIEW_DONE)
+$(B)/stevia_cls/floorplan.stamp $(B)/stevia_cls/place.stamp: FLOW_INPUTS += $(TOP_VIEW_FILES)
+
 
 .PHONY: top-synth top-floorplan top-place
 top-synth: $(B)/stevia_cls/synth.v

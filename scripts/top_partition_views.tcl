@@ -1,7 +1,7 @@
 # Abstract and timing view of the placed partition for the top, one corner a session
 set corner $::env(VIEW_CORNER)
 set stage $::env(VIEW_STAGE)
-set out build/cls_partition/views
+set out $::env(VIEW_OUT)
 set platform $::env(FLOW_HOME)/platforms/asap7
 source build/release/macros.tcl
 source flow/cls_partition/setup.tcl

@@ -5,7 +5,7 @@ source build/release/macros.tcl
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 foreach lef $release_lefs { read_lef $lef }
-read_lef build/cls_partition/views/cls_partition.lef
+read_lef build/top_views/cls_partition.lef
 read_def $::env(FLOW_DEF)
 
 # Cells, partitions and pins only, unless layers are asked for.

@@ -2,11 +2,18 @@
 
 # partition views
 # The stage scripts read the kit and the release only, so the top reads the
-# placed partition's abstract and slow timing view here.
+# partition's abstract and timing views here, each corner's own view where
+# the stage carries several corners.
 set partition_master cls_partition
-set partition_views build/cls_partition/views
+set partition_views build/top_views
 read_lef $partition_views/cls_partition.lef
-read_liberty $partition_views/cls_partition_ss.lib
+if {[info exists flow_corners]} {
+    foreach corner $flow_corners {
+        read_liberty -corner $corner $partition_views/cls_partition_[string tolower $corner].lib
+    }
+} else {
+    read_liberty $partition_views/cls_partition_ss.lib
+}
 
 # constraints
 set sdc_func constraints/stevia_cls.func.sdc
