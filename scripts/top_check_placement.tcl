@@ -113,7 +113,10 @@ foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     set box [[lindex [$bterm getBPins] 0] getBBox]
     if {[string match res_* $name]} {
-        if {[$box yMax] != $notch_y || [$box xMin] < $notch_x} { check_failed "$name is not on the notch's south-facing edge" }
+        set notch_gap [expr {$notch_y - [$box yMax]}]
+        if {$notch_gap < 0 || $notch_gap > 2 * [[[ord::get_db_tech] findLayer M5] getPitch] || [$box xMin] < $notch_x} {
+            check_failed "$name is not on the notch's south-facing edge"
+        }
     } elseif {[string match req_* $name] || $name in {clk rst_n scan_en} || [string match scan_in* $name]} {
         if {[$box xMin] != [$die xMin]} { check_failed "$name is not on the west edge" }
     }

@@ -161,14 +161,17 @@ proc place_west_pins {names start pitch} {
     return $y
 }
 
+# The router blocks the notch as lying outside the die and keeps wide-metal
+# spacing to it, so the notch pins end two tracks below the edge.
 proc place_notch_pins {names start pitch} {
     global notch_pin_layer notch_y
     lassign [track_grid $notch_pin_layer x] origin track
     set layer [$::tech findLayer $notch_pin_layer]
     set length [expr {4 * [$layer getPitch]}]
+    set top [expr {$notch_y - 2 * [$layer getPitch]}]
     set x [expr {$origin + round(($start - $origin) / double($track)) * $track}]
     foreach name $names {
-        place_pin -pin_name $name -layer $notch_pin_layer -location [list [microns $x] [microns [expr {$notch_y - $length / 2}]]] \
+        place_pin -pin_name $name -layer $notch_pin_layer -location [list [microns $x] [microns [expr {$top - $length / 2}]]] \
             -pin_size [list [microns [$layer getWidth]] [microns $length]]
         set x [expr {$x + $pitch}]
     }
