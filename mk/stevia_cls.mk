@@ -1,6 +1,7 @@
-# stevia_cls: the partition's views, then the top from synthesis to placement.
+# stevia_cls: the partition's views, then the top from synthesis to GDS.
 # The stages are the Makefile's own pattern rules; this file adds the views
-# that the top reads in place of the partition and the checks of the top.
+# that the top reads in place of the partition, the GDS merge and the
+# checks of the top.
 
 TOP_VIEWS := $(B)/top_views
 TOP_VIEW_DONE := $(TOP_VIEWS)/views.done
@@ -58,12 +59,39 @@ $(B)/stevia_cls/synth.v: $(TOP_VIEW_DONE)
 # stage.
 $(B)/stevia_cls/1_floorplan.odb $(B)/stevia_cls/2_place.odb: | $(TOP_VIEW_DONE)
 $(B)/stevia_cls/floorplan.stamp $(B)/stevia_cls/place.stamp: FLOW_INPUTS += $(TOP_VIEW_FILES)
+$(B)/stevia_cls/clock.stamp $(B)/stevia_cls/route.stamp $(B)/stevia_cls/finish.stamp: LATE_INPUTS += $(TOP_VIEW_FILES)
 
-
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-synth top-floorplan top-place top-clock top-route top-finish top-gds
 top-synth: $(B)/stevia_cls/synth.v
 top-floorplan: $(B)/stevia_cls/1_floorplan.odb
 top-place: $(B)/stevia_cls/2_place.odb
+top-route: $(B)/stevia_cls/5_route.odb
+top-finish: $(B)/stevia_cls/6_final.odb
+top-gds: $(B)/stevia_cls/6_final.gds
+
+# insertion delay and port register skew of the built tree
+TOP_CLOCK_REPORT = FLOW_OUT=$(B)/stevia_cls $(PNR) scripts/top_clock_report.tcl
+
+top-clock: $(B)/stevia_cls/3_clock.odb
+	$(call run,FLOW_STAGE=3_clock $(TOP_CLOCK_REPORT),$(B)/stevia_cls/clock_report.log)
+	@grep -h "^clock_report:" $(B)/stevia_cls/clock_report.log
+
+.PHONY: top-clock-report
+top-clock-report: $(B)/stevia_cls/6_final.odb
+	$(call run,FLOW_STAGE=6_final $(TOP_CLOCK_REPORT),$(B)/stevia_cls/final_clock_report.log)
+	@grep -h "^clock_report:" $(B)/stevia_cls/final_clock_report.log
+
+# The top's GDS takes the partition's own GDS in place of its abstract. The
+# bucket macros inside it have no layout and stay empty cells.
+TOP_GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_GDS_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(shell sed -n 's/^RELEASE_LEFS := //p' $(B)/release/macros.mk 2>/dev/null) $(TOP_VIEWS)/cls_partition.lef
+
+$(B)/stevia_cls/6_final.gds: $(B)/stevia_cls/6_final.odb scripts/top_stream_gds.py $(TOP_VIEW_DONE)
+	$(call run,python3 scripts/top_stream_gds.py $(B)/stevia_cls/6_final.def $@.new $(TOP_GDS_LEFS) \
+	    --tech $(PLATFORM)/KLayout/asap7.lyt --cells $(TOP_GDS_CELLS) --blocks $(TOP_VIEWS)/cls_partition.gds,$(B)/stevia_cls/gds.log)
+	mv $@.new $@
+	@grep -h "^top_stream_gds:" $(B)/stevia_cls/gds.log
 
 # checks of the placed top
 TOP_CHECK = $(PNR) scripts/top_check_placement.tcl
@@ -76,7 +104,7 @@ top-check: $(B)/stevia_cls/2_place.odb
 
 # The check must refuse a north partition that is not mirrored, a request pin
 # off the west edge and a placed slack below the limit, each for its reason.
-top-test-checks: $(B)/stevia_cls/2_place.odb
+top-test-checks: $(B)/stevia_cls/3_clock.odb
 	@mkdir -p $(TOP_CASES)
 	sed 's/^\(    - u_partition_0 cls_partition + [A-Z]* ( [0-9]* [0-9]* )\) FS ;/\1 N ;/' $(B)/stevia_cls/2_place.def > $(TOP_CASES)/unmirrored.def
 	sed '/^    - req_valid + NET req_valid /,/;$$/ s/( [0-9]* [0-9]* ) N ;/( 200016 349338 ) N ;/' $(B)/stevia_cls/2_place.def > $(TOP_CASES)/pin_moved.def
@@ -88,6 +116,10 @@ top-test-checks: $(B)/stevia_cls/2_place.odb
 	! TOP_DEF=$(B)/stevia_cls/2_place.def TOP_WNS_REPORT=$(TOP_CASES)/slack.rpt $(TOP_CHECK) > $(TOP_CASES)/slack.log 2>&1
 	grep -q "worst setup slack -60.0 ps" $(TOP_CASES)/slack.log
 	@echo "top-test-checks: the top's check refused all three bad inputs"
+	FLOW_OUT=$(B)/stevia_cls TOP_PLANTED_DB=$(TOP_CASES)/skewed.odb $(PNR) scripts/top_plant_skew.tcl > $(TOP_CASES)/planted.log 2>&1
+	! FLOW_STAGE=3_clock TOP_CLOCK_DB=$(TOP_CASES)/skewed.odb $(TOP_CLOCK_REPORT) > $(TOP_CASES)/skewed.log 2>&1
+	grep -q "request .* ps from the mean" $(TOP_CASES)/skewed.log
+	@echo "top-test-checks: the clock report refused a request register clocked late"
 
 # bump feed points for sign-off, written from the floorplan
 .PHONY: top-bumps

@@ -47,8 +47,10 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # routing
+# The clock trunk runs 700 um from the west pin to the far partitions, so
+# clock nets keep to M6 and M7, which have about 60% of M5's resistance.
 set signal_layers M2-M7
-set clock_layers M5-M7
+set clock_layers M6-M7
 
 # scan
 # Chain k runs from scan_in[k] through its share of the top's flops into
