@@ -1024,6 +1024,7 @@ module stevia_tb;
     lookup_stream = 1;
     pulse_reset(8);
     foreach (table_inserts[i]) table_inserts[i] = 0;
+    foreach (pool_mask[i]) pool_mask[i] = '1;
 
     // eight splits, each waiting for its table's sweep
     for (int shape = 0; shape < TABLES; shape++) insert(shape_rule(shape));
@@ -1057,22 +1058,28 @@ module stevia_tb;
       end
     end
 
-    // Thin each table out, next the one that took the last merged rule.
-    // Once two tables are free, a full bucket of the highest enabled table
-    // overflows and splits into one of them.
+    // Thin each table out, next the one that took the last merged rule,
+    // and table 7 last. Once two tables are free, a full bucket of the
+    // highest enabled table below 7 overflows and splits into one of them.
     foreach (order[i]) order[i] = i;
     order.shuffle();
+    for (int i = 0; i < TABLES - 1; i++)
+      if (order[i] == TABLES - 1) begin
+        order[i] = order[TABLES - 1];
+        order[TABLES - 1] = TABLES - 1;
+      end
     thinned = '0;
     destination = -1;
     for (int round = 0; round < TABLES; round++) begin
       t = destination;
-      if (t < 0 || thinned[t]) begin
+      if (t < 0 || thinned[t] || (t == TABLES - 1 && round < TABLES - 1)) begin
         t = 0;
         while (thinned[order[t]]) t++;
         t = order[t];
       end
       thinned[t] = 1'b1;
       remaining = '0;
+      if (verbose) $display("cycle %0d: thinning table %0d, %0d rules", cycle, t, model.occupancy(t));
       wait_sent();
       while (model.directory[t].enabled && live_rule(t, picked)) begin
         refocus();
@@ -1087,7 +1094,7 @@ module stevia_tb;
       end
       destination = holder(remaining);
       if (round == 1) begin
-        t = TABLES - 1;
+        t = TABLES - 2;
         while (t > 0 && !model.directory[t].enabled) t--;
         primary = pool_bucket(t, 0);
         for (int extra = 0; extra < 6 && filled(t, primary) < SLOTS; extra++) begin
