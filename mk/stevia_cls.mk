@@ -120,6 +120,11 @@ top-test-checks: $(B)/stevia_cls/3_clock.odb
 	! FLOW_STAGE=3_clock TOP_CLOCK_DB=$(TOP_CASES)/skewed.odb $(TOP_CLOCK_REPORT) > $(TOP_CASES)/skewed.log 2>&1
 	grep -q "request .* ps from the mean" $(TOP_CASES)/skewed.log
 	@echo "top-test-checks: the clock report refused a request register clocked late"
+	! FLAT_MODE=func FLAT_CORNER=SS FLAT_OUT=$(TOP_CASES) FLAT_TOP_NETLIST=$(TOP_CASES)/missing.v FLAT_TOP_SPEF=$(TOP_CASES)/missing.spef \
+	    FLAT_PARTITION_NETLIST=$(TOP_CASES)/missing.v FLAT_PARTITION_SPEF=$(TOP_CASES)/missing.spef \
+	    sta -no_splash -exit scripts/top_flat_timing.tcl > $(TOP_CASES)/flat_missing.log 2>&1
+	grep -q "flat: no file $(TOP_CASES)/missing.v" $(TOP_CASES)/flat_missing.log
+	@echo "top-test-checks: flat timing refused a missing netlist"
 
 # bump feed points for sign-off, written from the floorplan
 .PHONY: top-bumps
@@ -128,13 +133,46 @@ top-bumps: $(B)/stevia_cls/1_floorplan.odb
 	@grep -h "^bumps:" $(B)/stevia_cls/bumps.log
 
 # layout picture for the documents
-.PHONY: top-picture
+.PHONY: top-picture top-routed-picture
 top-picture: $(B)/stevia_cls/2_place.odb
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(B)/stevia_cls/2_place.def FLOW_PICTURE=$(B)/stevia_cls/placed.png FLOW_PICTURE_WIDTH=3600 \
 	    openroad -threads $(THREADS) -no_splash -exit scripts/top_picture.tcl > $(B)/stevia_cls/picture.log 2>&1
 	convert $(B)/stevia_cls/placed.png -resize 900x -colors 64 doc/images/stevia_cls_placed.png
 
+top-routed-picture: $(B)/stevia_cls/6_final.odb
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(B)/stevia_cls/6_final.def FLOW_PICTURE=$(B)/stevia_cls/routed.png FLOW_PICTURE_WIDTH=3600 \
+	    FLOW_PICTURE_WIRES=1 FLOW_PICTURE_LAYERS="M2 M3 M4 M5 M6 M7 V2 V3 V4 V5 V6" \
+	    openroad -threads $(THREADS) -no_splash -exit scripts/top_picture.tcl > $(B)/stevia_cls/routed_picture.log 2>&1
+	convert $(B)/stevia_cls/routed.png -resize 900x -colors 64 doc/images/stevia_cls_routed.png
+
 # what CI runs of the top's layout
 .PHONY: top-ci
 top-ci: top-place top-check top-test-checks
+
+# flat timing: both levels' final netlists, the top's parasitics and the
+# partition's for each copy, one mode and corner a session
+TOP_FLAT := $(B)/top_flat
+TOP_FLAT_CASES := func_ss func_ff shift_ss shift_ff
+
+# Fill and tap cells have no timing view, and they are most of the top's
+# netlist, so they are dropped from its copy.
+TOP_FLAT_TOP_NETLIST ?= $(TOP_FLAT)/stevia_cls.v
+
+$(TOP_FLAT)/stevia_cls.v: $(B)/stevia_cls/6_final.odb
+	@mkdir -p $(TOP_FLAT)
+	grep -v '^ *\(FILLER\|TAPCELL\)[A-Za-z0-9_]* [A-Za-z0-9_]* ();$$' $(B)/stevia_cls/6_final.v > $@
+
+$(TOP_FLAT)/%.txt: $(B)/stevia_cls/6_final.odb $(TOP_FLAT_TOP_NETLIST) scripts/top_flat_timing.tcl FORCE
+	@mkdir -p $(TOP_FLAT)
+	$(call run,FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(shell echo $(word 2,$(subst _, ,$*)) | tr a-z A-Z) \
+	    FLAT_OUT=$(TOP_FLAT) FLAT_TOP_NETLIST=$(TOP_FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(B)/stevia_cls/6_final.spef \
+	    FLAT_PARTITION_NETLIST=$(TOP_ROUTED_VIEWS)/cls_partition.v \
+	    FLAT_PARTITION_SPEF=$(TOP_ROUTED_VIEWS)/cls_partition_$(word 2,$(subst _, ,$*)).spef \
+	    sta -no_splash -exit scripts/top_flat_timing.tcl,$(TOP_FLAT)/$*.log)
+
+.PHONY: top-flat-timing
+top-flat-timing: $(TOP_FLAT_CASES:%=$(TOP_FLAT)/%.txt)
+	@cat $^
+
