@@ -11,9 +11,10 @@ set_case_analysis 0 [get_ports scan_en]
 source constraints/cls_partition.ports.sdc
 
 # scan ports
-# In function the next scan input along the chain is deselected, so scan
-# ports only need to stay within one cycle.
-set_input_delay {*}$outside -max 0 [get_ports scan_in*]
+# In function the next scan input along the chain is deselected. The scan
+# ports still get the chain ports' 700 ps outside, because sign-off takes a
+# budget of 0 as no budget at all.
+set_input_delay {*}$outside -max 700 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 700 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
