@@ -18,8 +18,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Each SRAM takes about 4 mW, several times a row of cells of its size, so
 # its M4 rails get M5 straps of their own at a closer pitch.
+# The core grid keeps clear of the macros' pin edges only. A halo above
+# the macros left the first row's rails without vias to M5 over 40 um,
+# which dropped 11 mV on VSS.
 define_pdn_grid -name bucket_macros -voltage_domains CORE -macro -cells $bucket_macro \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    -halo [list $macro_halo 0 $macro_halo 0]
 add_pdn_stripe -grid bucket_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid bucket_macros -layers {M4 M5}
 add_pdn_connect -grid bucket_macros -layers {M5 M6}
