@@ -115,16 +115,26 @@ $(B)/%/6_final.odb: $(B)/%/finish.stamp
 	$(call run,$(FLOW_ENV) FLOW_STAGE=6_final FLOW_MODE=shift $(PNR) flow/lib/check_late_mode.tcl,$(B)/$*/finish_shift.log)
 	@grep -h "^6_final" $(B)/$*/finish.log $(B)/$*/finish_shift.log
 
+# ECO on the finished database against sign-off's own parasitics
+$(B)/%/eco.stamp: FORCE | $(B)/%/6_final.odb
+	@$(STAMP) $@ $(B)/$*/6_final.def flow/lib/eco.tcl flow/$*/eco.tcl flow/$*/clock.tcl flow/$*/route.tcl $(LATE_INPUTS) \
+	    $(wildcard $(B)/signoff/$*/parasitics/*.spef)
+
+$(B)/%/7_eco.odb: $(B)/%/eco.stamp
+	$(call run,$(FLOW_ENV) FLOW_SOURCE=6_final FLOW_STAGE=7_eco $(PNR) flow/lib/eco.tcl,$(B)/$*/eco.log)
+	$(call run,$(FLOW_ENV) FLOW_STAGE=7_eco FLOW_MODE=shift $(PNR) flow/lib/check_late_mode.tcl,$(B)/$*/eco_shift.log)
+	@grep -h "^eco\|^7_eco" $(B)/$*/eco.log $(B)/$*/eco_shift.log
+
 GDS_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(shell sed -n 's/^RELEASE_LEFS := //p' $(B)/release/macros.mk 2>/dev/null)
 GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # The bucket macros have no layout and stay empty cells in the GDS.
-$(B)/%/6_final.gds: $(B)/%/6_final.odb scripts/stream_gds.py
-	$(call run,python3 scripts/stream_gds.py $(B)/$*/6_final.def $@.new $(GDS_LEFS) --tech $(PLATFORM)/KLayout/asap7.lyt \
-	    --cells $(GDS_CELLS) --black-box $(BLACK_BOXES_$*),$(B)/$*/gds.log)
+$(B)/%.gds: $(B)/%.odb scripts/stream_gds.py
+	$(call run,python3 scripts/stream_gds.py $(B)/$*.def $@.new $(GDS_LEFS) --tech $(PLATFORM)/KLayout/asap7.lyt \
+	    --cells $(GDS_CELLS) --black-box $(BLACK_BOXES_$(notdir $(*D))),$(B)/$*.gds.log)
 	mv $@.new $@
-	@cat $(B)/$*/gds.log
+	@cat $(B)/$*.gds.log
 
 BLACK_BOXES_$(PARTITION) = fakeram_256x64
 
@@ -152,9 +162,10 @@ $(VIEWS)/routed.done: $(VIEWS)/routed.stamp
 .PHONY: views
 views: $(VIEWS)/routed.done
 
-.PHONY: finish gds
+.PHONY: finish eco gds
 finish: $(B)/$(PARTITION)/6_final.odb
-gds: $(B)/$(PARTITION)/6_final.gds
+eco: $(B)/$(PARTITION)/7_eco.odb
+gds: $(B)/$(PARTITION)/$(FINAL_STAGE).gds
 
 # checks of the placed partition
 .PHONY: check-floorplan check-withdrawn
