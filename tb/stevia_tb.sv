@@ -986,6 +986,23 @@ module stevia_tb;
     return -1;
   endfunction
 
+  // Before a merge, the first table that can take the rule gets a free
+  // slot in its bucket (always for table 7, else half the time), so the
+  // merge moves the rule.
+  task automatic make_room(input logic [127:0] rule_bits, input int from_table);
+    int b;
+    for (int t = 0; t < TABLES; t++) begin
+      if (t != from_table && model.directory[t].enabled && compatible(rule_bits, model.directory[t])) begin
+        b = model.rule_bucket(rule_bits, t);
+        if (!model.last_slot_empty(t, b) && (t == TABLES - 1 || $urandom_range(0, 1) == 0)) begin
+          remove(model.slot_at(t, b, $urandom_range(0, SLOTS - 1)));
+          wait_sent();
+        end
+        return;
+      end
+    end
+  endtask
+
   // half the time the enabled table that has had the fewest inserts
   function automatic int pick_table();
     int t;
@@ -1017,9 +1034,9 @@ module stevia_tb;
     int t;
     int primary;
     int order [TABLES];
-    logic [TABLES-1:0] thinned;
     int destination;
     logic [127:0] remaining;
+    int drill [9] = '{10, 40, 20, 15, -2, 15, -4, 50, -1};
     watchdog_cycles = 34000;
     lookup_stream = 1;
     pulse_reset(8);
@@ -1029,6 +1046,24 @@ module stevia_tb;
     // eight splits, each waiting for its table's sweep
     for (int shape = 0; shape < TABLES; shape++) insert(shape_rule(shape));
     wait_sent();
+
+    // In every table a fixed drill places rules at slots 0, 1 and 2 over
+    // lower priorities, deletes at slots 1, 3 and 0, and places an equal
+    // priority behind its twin.
+    for (int table_index = 0; table_index < TABLES; table_index++) begin
+      wait_sent();
+      primary = pool_bucket(table_index, 0);
+      foreach (drill[i]) begin
+        if (drill[i] > 0) begin
+          picked = table_rule(table_index, 0);
+          picked[8:0] = drill[i];
+          insert(picked);
+        end else begin
+          remove(model.slot_at(table_index, primary, -drill[i] - 1));
+        end
+        wait_sent();
+      end
+    end
 
     // Each table's first pooled bucket is kept full and churned, so every
     // slot position sees inserts, deletes and lookups.
@@ -1058,26 +1093,22 @@ module stevia_tb;
       end
     end
 
-    // Thin each table out, next the one that took the last merged rule,
-    // and table 7 last. Once two tables are free, a full bucket of the
-    // highest enabled table below 7 overflows and splits into one of them.
+    // Thin the tables out until only table 7 is left, taking next the one
+    // that received the last merged rule, then table 7. The last merge can
+    // then only go into table 7. Once two tables are free, a full bucket of
+    // the highest enabled table below 7 overflows and splits into one.
     foreach (order[i]) order[i] = i;
     order.shuffle();
-    for (int i = 0; i < TABLES - 1; i++)
-      if (order[i] == TABLES - 1) begin
-        order[i] = order[TABLES - 1];
-        order[TABLES - 1] = TABLES - 1;
-      end
-    thinned = '0;
     destination = -1;
-    for (int round = 0; round < TABLES; round++) begin
+    for (int round = 0; round < 3 * TABLES; round++) begin
       t = destination;
-      if (t < 0 || thinned[t] || (t == TABLES - 1 && round < TABLES - 1)) begin
-        t = 0;
-        while (thinned[order[t]]) t++;
-        t = order[t];
+      if (t < 0 || !model.directory[t].enabled || t == TABLES - 1) begin
+        t = -1;
+        foreach (order[i])
+          if (t < 0 && order[i] != TABLES - 1 && model.directory[order[i]].enabled) t = order[i];
+        if (t < 0) t = TABLES - 1;
       end
-      thinned[t] = 1'b1;
+      if (!model.directory[t].enabled) break;
       remaining = '0;
       if (verbose) $display("cycle %0d: thinning table %0d, %0d rules", cycle, t, model.occupancy(t));
       wait_sent();
@@ -1088,6 +1119,7 @@ module stevia_tb;
           for (int b = 0; b < BUCKETS; b++)
             for (int s = 0; s < SLOTS; s++)
               if (!is_empty(model.slot_at(t, b, s)) && model.slot_at(t, b, s) !== picked) remaining = model.slot_at(t, b, s);
+          make_room(remaining, t);
         end
         remove(picked, $urandom_range(0, 1));
         wait_sent();
