@@ -227,7 +227,7 @@ routed-picture: $(B)/$(PARTITION)/$(FINAL_STAGE).odb
 
 # what CI runs of the layout
 .PHONY: ci-flow
-ci-flow: place check-floorplan check-withdrawn test-checks test-place-checks equiv
+ci-flow: place check-floorplan check-withdrawn test-checks test-place-checks equiv gds views test-late-checks
 
 .PHONY: clean
 clean:
