@@ -872,7 +872,9 @@ module stevia_tb;
     return result;
   endfunction
 
-  // new pools when a table is enabled with another mask
+  // New pools when a table is enabled with another mask. The second is the
+  // complement of the first, so every bit that the table hashes is stored
+  // as a one in some rule that the drill deletes.
   function automatic void refresh_pools(input int table_index);
     directory_t mask;
     mask = model.directory[table_index];
@@ -880,7 +882,7 @@ module stevia_tb;
     if (pool_mask[table_index] !== mask) begin
       pool_mask[table_index] = mask;
       pool_base[table_index][0] = low_bucket_beat(mask);
-      pool_base[table_index][1] = low_bucket_beat(mask);
+      pool_base[table_index][1] = ~pool_base[table_index][0];
     end
   endfunction
 
@@ -1036,8 +1038,8 @@ module stevia_tb;
     int order [TABLES];
     int destination;
     logic [127:0] remaining;
-    int drill [9] = '{10, 40, 20, 15, -2, 15, -4, 50, -1};
-    watchdog_cycles = 34000;
+    int drill [11] = '{10, 40, 20, 15, -2, 15, -4, 50, -1, 30, -3};
+    watchdog_cycles = 40000;
     lookup_stream = 1;
     pulse_reset(8);
     foreach (table_inserts[i]) table_inserts[i] = 0;
@@ -1047,27 +1049,28 @@ module stevia_tb;
     for (int shape = 0; shape < TABLES; shape++) insert(shape_rule(shape));
     wait_sent();
 
-    // In every table a fixed drill places rules at slots 0, 1 and 2 over
-    // lower priorities, deletes at slots 1, 3 and 0, and places an equal
-    // priority behind its twin.
-    for (int table_index = 0; table_index < TABLES; table_index++) begin
-      wait_sent();
-      primary = pool_bucket(table_index, 0);
-      foreach (drill[i]) begin
-        if (drill[i] > 0) begin
-          picked = table_rule(table_index, 0);
-          picked[8:0] = drill[i];
-          insert(picked);
-        end else begin
-          remove(model.slot_at(table_index, primary, -drill[i] - 1));
-        end
+    // In both pooled buckets of every table a fixed drill places rules at
+    // slots 0, 1 and 2 over lower priorities, places an equal priority
+    // behind its twin, and deletes at every slot.
+    for (int table_index = 0; table_index < TABLES; table_index++)
+      for (int pool = 0; pool < 2; pool++) begin
         wait_sent();
+        primary = pool_bucket(table_index, pool);
+        foreach (drill[i]) begin
+          if (drill[i] > 0) begin
+            picked = table_rule(table_index, pool);
+            picked[8:0] = drill[i];
+            insert(picked);
+          end else begin
+            remove(model.slot_at(table_index, primary, -drill[i] - 1));
+          end
+          wait_sent();
+        end
       end
-    end
 
     // Each table's first pooled bucket is kept full and churned, so every
     // slot position sees inserts, deletes and lookups.
-    while (cycle < 20000) begin
+    while (cycle < 24000) begin
       wait_sent();
       refocus();
       choice = $urandom_range(0, 99);
