@@ -12,8 +12,9 @@ source constraints/stevia_cls.ports.sdc
 
 # scan ports
 # In function every scan input is deselected at its first flop, and scan_out
-# only follows a partition's last flop, so one cycle is all they need.
-set_input_delay {*}$outside -max 0 [get_ports scan_in*]
+# only follows a partition's last flop. They still get the request channel's
+# 425 ps outside, because sign-off takes a budget of 0 as none at all.
+set_input_delay {*}$outside -max 425 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 425 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
