@@ -856,7 +856,7 @@ module stevia_tb;
     logic [127:0] result;
     logic [14:0] fields;
     case (shape)
-      0: fields = {6'd24, 6'd24, 3'b000};
+      0: fields = {6'd28, 6'd28, 3'b000};
       1: fields = {6'd16, 6'd24, 3'b000};
       2: fields = {6'd24, 6'd16, 3'b000};
       3: fields = {6'd24, 6'd24, 3'b100};
