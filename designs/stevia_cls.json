@@ -55,7 +55,8 @@
   "spec": "doc/spec.rst",
   "model": "tb/cls_model.sv",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "cls_partition"
   ],
   "platform": "asap7",
   "flow": {

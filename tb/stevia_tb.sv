@@ -804,14 +804,12 @@ module stevia_tb;
 
   // a beat offered in every cycle around each reset, at several phases
   task automatic run_reset_window();
-    int header_cycle;
     watchdog_cycles = 3000;
     lookup_stream = 1;
     pulse_reset(5);
     for (int i = 0; i < 10; i++) begin
       sync(i % 3);
       remove(rule(ip(1, 2, 3, i), 32, ip(4, 5, 6, 7), 32, i, i, i, 3'b000, i));
-      header_cycle = cycle;
       while (config_beats.size() > 3 - i % 4) @(negedge clk);
       wait_cycles(i % 5);
       pulse_reset(4 + i % 3);
