@@ -92,7 +92,9 @@ one report with status ``malformed``. For a header that is followed by a
 second header or by a key beat with another tag, the report carries the
 pending header's tag and the second beat is dropped too, unless it is a
 header, which then becomes the pending one. For a lone key beat or an unknown
-beat, the report carries bits 119:104 of that beat.
+beat, the report carries bits 119:104 of that beat, and a pending header
+stays pending. A bad opcode or a prefix length above 32 (in either field) is
+found when the key beat completes the packet, and gives one report.
 
 Results
 -------
@@ -152,10 +154,13 @@ Order and latency
 -----------------
 
 Every lookup result leaves exactly 48 cycles after its transfer: a lookup
-transferred in cycle ``c`` has ``res_valid`` high in cycle ``c + 48``.
-Results leave in request order, lookups and reports alike. A report leaves
-after the packet's work is done, in a slot that the block books for it, so it
-never displaces a lookup result. ``res_valid`` has no backpressure.
+transferred in cycle ``c`` has ``res_valid`` high in cycle ``c + 48``, so
+lookup results leave in request order. A report leaves after its packet's
+work is done, in a launch slot that the block books for it, so it never
+displaces a lookup result. Reports leave in packet order, and each one after
+the result of every lookup transferred before its packet's key beat. Between
+a report and the lookups transferred after that key beat the order is free.
+``res_valid`` has no backpressure.
 
 Each lookup sees the rule set as it was before or after each change, never
 part of one. A lookup transferred before a configuration packet's header can
@@ -270,7 +275,9 @@ Split
    with that mask and maximum priority.
 4. For each source rule in slot order, the engine reads the last slot of its
    bucket in the target. If that slot is empty, a move token takes the rule
-   from the source to the target. Otherwise the rule stays.
+   from the source to the target. Otherwise the rule stays. A move raises the
+   target's maximum priority as an insert does. The source table stays
+   enabled even when every rule has left it.
 5. The insert of step 1 is tried once more. Its report carries flag 4, and is
    ``inserted`` or ``no_room``.
 
