@@ -61,13 +61,24 @@ $(B)/stevia_cls/1_floorplan.odb $(B)/stevia_cls/2_place.odb: | $(TOP_VIEW_DONE)
 $(B)/stevia_cls/floorplan.stamp $(B)/stevia_cls/place.stamp: FLOW_INPUTS += $(TOP_VIEW_FILES)
 $(B)/stevia_cls/clock.stamp $(B)/stevia_cls/route.stamp $(B)/stevia_cls/finish.stamp: LATE_INPUTS += $(TOP_VIEW_FILES)
 
-.PHONY: top-synth top-floorplan top-place top-clock top-route top-finish top-gds
+# The ECO on the finished top is its last stage, which sign-off reads.
+TOP_FINAL_STAGE ?= 7_eco
+TOP_FINAL := $(B)/stevia_cls/$(TOP_FINAL_STAGE)
+
+.PHONY: top-synth top-floorplan top-place top-clock top-route top-finish top-eco top-gds
 top-synth: $(B)/stevia_cls/synth.v
 top-floorplan: $(B)/stevia_cls/1_floorplan.odb
 top-place: $(B)/stevia_cls/2_place.odb
 top-route: $(B)/stevia_cls/5_route.odb
 top-finish: $(B)/stevia_cls/6_final.odb
-top-gds: $(B)/stevia_cls/6_final.gds
+top-eco: $(B)/stevia_cls/7_eco.odb
+top-gds: $(TOP_FINAL).gds
+
+# The ECO reads the parasitics and hold reports of the last check between
+# layouts, so their content is an input too.
+TOP_ECO_SIGNOFF := $(B)/signoff/stevia_cls_slack
+$(B)/stevia_cls/eco.stamp: LATE_INPUTS += $(TOP_VIEW_FILES) $(wildcard $(TOP_ECO_SIGNOFF)/parasitics/*.spef) \
+    $(wildcard $(TOP_ECO_SIGNOFF)/timing/*/*/hold.rpt)
 
 # insertion delay and port register skew of the built tree
 TOP_CLOCK_REPORT = FLOW_OUT=$(B)/stevia_cls $(PNR) scripts/top_clock_report.tcl
@@ -77,8 +88,8 @@ top-clock: $(B)/stevia_cls/3_clock.odb
 	@grep -h "^clock_report:" $(B)/stevia_cls/clock_report.log
 
 .PHONY: top-clock-report
-top-clock-report: $(B)/stevia_cls/6_final.odb
-	$(call run,FLOW_STAGE=6_final $(TOP_CLOCK_REPORT),$(B)/stevia_cls/final_clock_report.log)
+top-clock-report: $(TOP_FINAL).odb
+	$(call run,FLOW_STAGE=$(TOP_FINAL_STAGE) $(TOP_CLOCK_REPORT),$(B)/stevia_cls/final_clock_report.log)
 	@grep -h "^clock_report:" $(B)/stevia_cls/final_clock_report.log
 
 # The top's GDS takes the partition's own GDS in place of its abstract. The
@@ -87,8 +98,8 @@ TOP_GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a
 TOP_GDS_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(shell sed -n 's/^RELEASE_LEFS := //p' $(B)/release/macros.mk 2>/dev/null) $(TOP_VIEWS)/cls_partition.lef
 
-$(B)/stevia_cls/6_final.gds: $(B)/stevia_cls/6_final.odb scripts/top_stream_gds.py $(TOP_VIEW_DONE)
-	$(call run,python3 scripts/top_stream_gds.py $(B)/stevia_cls/6_final.def $@.new $(TOP_GDS_LEFS) \
+$(B)/stevia_cls/6_final.gds $(B)/stevia_cls/7_eco.gds: $(B)/stevia_cls/%.gds: $(B)/stevia_cls/%.odb scripts/top_stream_gds.py $(TOP_VIEW_DONE)
+	$(call run,python3 scripts/top_stream_gds.py $(B)/stevia_cls/$*.def $@.new $(TOP_GDS_LEFS) \
 	    --tech $(PLATFORM)/KLayout/asap7.lyt --cells $(TOP_GDS_CELLS) --blocks $(TOP_VIEWS)/cls_partition.gds,$(B)/stevia_cls/gds.log)
 	mv $@.new $@
 	@grep -h "^top_stream_gds:" $(B)/stevia_cls/gds.log
@@ -140,9 +151,9 @@ top-picture: $(B)/stevia_cls/2_place.odb
 	    openroad -threads $(THREADS) -no_splash -exit scripts/top_picture.tcl > $(B)/stevia_cls/picture.log 2>&1
 	convert $(B)/stevia_cls/placed.png -resize 900x -colors 64 doc/images/stevia_cls_placed.png
 
-top-routed-picture: $(B)/stevia_cls/6_final.odb
+top-routed-picture: $(TOP_FINAL).odb
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(B)/stevia_cls/6_final.def FLOW_PICTURE=$(B)/stevia_cls/routed.png FLOW_PICTURE_WIDTH=3600 \
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(TOP_FINAL).def FLOW_PICTURE=$(B)/stevia_cls/routed.png FLOW_PICTURE_WIDTH=3600 \
 	    FLOW_PICTURE_WIRES=1 FLOW_PICTURE_LAYERS="M2 M3 M4 M5 M6 M7 V2 V3 V4 V5 V6" \
 	    openroad -threads $(THREADS) -no_splash -exit scripts/top_picture.tcl > $(B)/stevia_cls/routed_picture.log 2>&1
 	convert $(B)/stevia_cls/routed.png -resize 900x -colors 64 doc/images/stevia_cls_routed.png
@@ -160,14 +171,14 @@ TOP_FLAT_CASES := func_ss func_ff shift_ss shift_ff
 # netlist, so they are dropped from its copy.
 TOP_FLAT_TOP_NETLIST ?= $(TOP_FLAT)/stevia_cls.v
 
-$(TOP_FLAT)/stevia_cls.v: $(B)/stevia_cls/6_final.odb
+$(TOP_FLAT)/stevia_cls.v: $(TOP_FINAL).odb
 	@mkdir -p $(TOP_FLAT)
-	grep -v '^ *\(FILLER\|TAPCELL\)[A-Za-z0-9_]* [A-Za-z0-9_]* ();$$' $(B)/stevia_cls/6_final.v > $@
+	grep -v '^ *\(FILLER\|TAPCELL\)[A-Za-z0-9_]* [A-Za-z0-9_]* ();$$' $(TOP_FINAL).v > $@
 
-$(TOP_FLAT)/%.txt: $(B)/stevia_cls/6_final.odb $(TOP_FLAT_TOP_NETLIST) scripts/top_flat_timing.tcl FORCE
+$(TOP_FLAT)/%.txt: $(TOP_FINAL).odb $(TOP_FLAT_TOP_NETLIST) scripts/top_flat_timing.tcl FORCE
 	@mkdir -p $(TOP_FLAT)
 	$(call run,FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(shell echo $(word 2,$(subst _, ,$*)) | tr a-z A-Z) \
-	    FLAT_OUT=$(TOP_FLAT) FLAT_TOP_NETLIST=$(TOP_FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(B)/stevia_cls/6_final.spef \
+	    FLAT_OUT=$(TOP_FLAT) FLAT_TOP_NETLIST=$(TOP_FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(TOP_FINAL).spef \
 	    FLAT_PARTITION_NETLIST=$(TOP_ROUTED_VIEWS)/cls_partition.v \
 	    FLAT_PARTITION_SPEF=$(TOP_ROUTED_VIEWS)/cls_partition_$(word 2,$(subst _, ,$*)).spef \
 	    sta -no_splash -exit scripts/top_flat_timing.tcl,$(TOP_FLAT)/$*.log)
