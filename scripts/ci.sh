@@ -36,9 +36,9 @@ signoff_step() {
 
 # function at both levels
 step function_partition signoff_step build/ci/function_partition signoff/cls_partition.toml \
-    --only lock,design,bench,mutants --out build/signoff/ci_cls_partition_function
+    --only lock,design,bench,coverage,mutants --out build/signoff/ci_cls_partition_function
 step function_top signoff_step build/ci/function_top signoff/stevia_cls.toml \
-    --only lock,design,bench,mutants --out build/signoff/ci_stevia_cls_function
+    --only lock,design,bench,coverage,mutants --out build/signoff/ci_stevia_cls_function
 
 # partition flow through placement, its checks and equivalence
 step flow_partition make ci-flow
