@@ -5,6 +5,8 @@ THREADS ?= 8
 
 # synthesis: $(SYNTH) top=NAME out=DIR sdc=FILE sources=LIST [blackbox=NAMES] [views=LIBS]
 SYNTH = gatesyn tools/synth.tcl threads=$(THREADS)
+# the summary line of a synthesis log
+SYNTH_SUMMARY = grep -h "FLOW-040"
 
 # place and route: $(PNR) SCRIPT, with FLOW_BLOCK and FLOW_OUT in the environment
 PNR = laypnr -threads $(THREADS) -no_splash -exit
