@@ -44,7 +44,7 @@ $(B)/%/synth.v: $(B)/%/synth.stamp
 	@mkdir -p $(@D)
 	printf '%s\n' $(RTL) > $(@D)/sources.f
 	$(call run,$(SYNTH) top=$* out=$(@D) sdc=constraints/$*.func.sdc sources=$(@D)/sources.f $(SYNTH_ARGS_$*),$(@D)/synth.log)
-	@grep -h "FLOW-040" $(@D)/synth.log
+	@$(SYNTH_SUMMARY) $(@D)/synth.log
 
 .PHONY: synth
 synth: $(B)/$(PARTITION)/synth.v
