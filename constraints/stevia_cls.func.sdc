@@ -11,10 +11,12 @@ set_case_analysis 0 [get_ports scan_en]
 source constraints/stevia_cls.ports.sdc
 
 # scan ports
-# In function every scan input is deselected at its first flop, and scan_out
-# only follows a partition's last flop. They still get the request channel's
-# 425 ps outside, because sign-off takes a budget of 0 as none at all.
-set_input_delay {*}$outside -max 425 [get_ports scan_in*]
+# In function every scan input is deselected at its partition's first flop,
+# and scan_out only follows the chain's last top flop, so neither path is
+# used. Sign-off takes a budget of 0 as none at all, so scan_out gets the
+# request channel's 425 ps outside and scan_in, which crosses the whole die
+# to the far partitions, the reset's 150 ps.
+set_input_delay {*}$outside -max 150 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 425 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

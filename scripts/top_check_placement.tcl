@@ -165,7 +165,7 @@ if {$enables != $expected} { check_failed "scan_en reaches $enables scan enables
 if {$widest > $fanout_limit} { check_failed "a net of the scan_en tree drives $widest loads" }
 puts "top_check: scan_en reaches $enables scan enables, at most $widest loads a net"
 
-# scan chains: scan_in[k], top flops, partition k, scan_out[k]
+# scan chains: scan_in[k], partition k, top flops, scan_out[k]
 # Repairs may have put buffers into the chain, so each step looks through them.
 proc scan_loads {net} {
     set loads {}
@@ -173,12 +173,15 @@ proc scan_loads {net} {
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend loads [list port $bterm] }
+        }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set pin [[$iterm getMTerm] getName]
             set master [[$iterm getInst] getMaster]
             if {$pin eq "SI" || $pin eq "scan_in\[0\]"} {
-                lappend loads $iterm
+                lappend loads [list pin $iterm]
             } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
                 lappend nets [[[$iterm getInst] findITerm Y] getNet]
             }
@@ -189,37 +192,30 @@ proc scan_loads {net} {
 
 set stitched {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set net [[$block findBTerm scan_in\[$chain\]] getNet]
-    set end ""
+    set loads [scan_loads [[$block findBTerm scan_in\[$chain\]] getNet]]
+    lassign [lindex $loads 0] kind start
+    if {[llength $loads] != 1 || $kind ne "pin" || ![[[$start getInst] getMaster] isBlock]} {
+        check_failed "chain $chain: scan_in\[$chain\] reaches no single partition"
+        continue
+    }
+    set partition [$start getInst]
+    set net [[$partition findITerm scan_out\[3\]] getNet]
     set length 0
+    set reaches 0
     while {$length <= [llength [$block getInsts]]} {
         set loads [scan_loads $net]
         if {[llength $loads] != 1} { check_failed "chain $chain goes on to [llength $loads] scan inputs after $length flops"; break }
-        set next [[lindex $loads 0] getInst]
-        if {[[$next getMaster] isBlock]} {
-            set end $next
+        lassign [lindex $loads 0] kind next
+        if {$kind eq "port"} {
+            if {[$next getName] eq "scan_out\[$chain\]"} { set reaches 1 }
             break
         }
-        lappend stitched [$next getName]
-        set net [[$next findITerm QN] getNet]
+        lappend stitched [[$next getInst] getName]
+        set net [[[$next getInst] findITerm QN] getNet]
         incr length
     }
-    if {$end eq ""} continue
-    set net [[$end findITerm scan_out\[3\]] getNet]
-    set reaches 0
-    for {set depth 0} {$depth < 200 && $net ne "NULL" && !$reaches} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getName] eq "scan_out\[$chain\]"} { set reaches 1 }
-        }
-        set buffer ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffer [$iterm getInst] }
-        }
-        if {$buffer eq ""} break
-        set net [[$buffer findITerm Y] getNet]
-    }
-    if {!$reaches} { check_failed "chain $chain: [$end getName] does not drive scan_out\[$chain\]" }
-    puts "top_check: chain $chain has $length top flops ahead of [$end getName]"
+    if {!$reaches} { check_failed "chain $chain: the top flops behind [$partition getName] do not drive scan_out\[$chain\]" }
+    puts "top_check: chain $chain has $length top flops behind [$partition getName]"
 }
 set flops [llength [scan_flops $block]]
 if {[llength [lsort -unique $stitched]] != $flops} { check_failed "[llength [lsort -unique $stitched]] of $flops scan flops are on a chain" }

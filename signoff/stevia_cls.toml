@@ -11,7 +11,7 @@ model = ["models/fakeram_256x64.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement; functional operation holds scan_en low"
+reason = "scan chains are stitched after placement, from each partition's last scan output through the top's flops to scan_out, and functional operation holds scan_en low"
 
 # layout, the ECO's result unless another stage is named with -D
 [vars]
@@ -47,7 +47,7 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.425]
+input_ns = [0.0, 0.15]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]

@@ -53,8 +53,8 @@ set signal_layers M2-M7
 set clock_layers M6-M7
 
 # scan
-# Chain k runs from scan_in[k] through its share of the top's flops into
-# partition k, whose four chains the RTL strings together.
+# Chain k runs from scan_in[k] through partition k, whose four chains the
+# RTL strings together, and on through its share of the top's flops.
 set scan_chains 8
 source flow/stevia_cls/scan.tcl
 
