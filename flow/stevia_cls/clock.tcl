@@ -18,5 +18,15 @@ set hold_margin 5
 # registers. Their timing views carry each partition's own insertion delay,
 # which the tree builder balances against the top's registers, so nothing
 # is taken off the clock net before the tree is built.
-proc clock_tree_prepare {} {}
+#
+# The port register regions of the floorplan have served placement. Sign-off
+# reads a region as a fence, while clock and hold buffers are placed inside
+# them without joining their groups, so the regions go before the tree.
+proc clock_tree_prepare {} {
+    set block [ord::get_db_block]
+    set count [llength [$block getRegions]]
+    foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+    foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+    puts "clock: $count placement regions removed"
+}
 proc clock_tree_finish {} {}
