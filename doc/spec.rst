@@ -270,3 +270,11 @@ gives about 1.2%, inside the top's 1.5%. Sign-off is given these bump
 positions as the top's power sources.
 
 SLVT cells stay under 25% of the cells at each level.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 08494fd, after the first layout and sign-off
+runs of both levels asked for no RTL change. The partition outline is fixed
+at that point at 109.08 x 122.85 um. A later change to the RTL needs a reason
+from a sign-off report, a review or a failing test, named in its commit.
