@@ -68,6 +68,22 @@ modes = ["shift"]
 output_ns = [0.0, 3.3]
 load_ff = 10.0
 
+# the locked channel budgets hold in scan shift too, where the SDC keeps them
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+output_ns = [0.0, 0.330]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 # hardened partition, views of its routed layout as the top read them
 [[macro]]
 name = "cls_partition"
