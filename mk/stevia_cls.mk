@@ -89,7 +89,7 @@ top-clock: $(B)/stevia_cls/3_clock.odb
 
 .PHONY: top-clock-report
 top-clock-report: $(TOP_FINAL).odb
-	$(call run,FLOW_STAGE=$(TOP_FINAL_STAGE) $(TOP_CLOCK_REPORT),$(B)/stevia_cls/final_clock_report.log)
+	$(call run,FLOW_STAGE=$(TOP_FINAL_STAGE) TOP_INSERTION_LIMIT=300 $(TOP_CLOCK_REPORT),$(B)/stevia_cls/final_clock_report.log)
 	@grep -h "^clock_report:" $(B)/stevia_cls/final_clock_report.log
 
 # The top's GDS takes the partition's own GDS in place of its abstract. The

@@ -1,9 +1,11 @@
 # Insertion delay and port register skew of a stage of the top after the
 # clock tree, at SS and FF; exits 1 when a port register leaves the window
+# or the mean insertion at SS is over its target
 set out $::env(FLOW_OUT)
 set stage $::env(FLOW_STAGE)
 set database [expr {[info exists ::env(TOP_CLOCK_DB)] ? $::env(TOP_CLOCK_DB) : "$out/$stage.odb"}]
 set window [expr {[info exists ::env(TOP_PORT_WINDOW)] ? $::env(TOP_PORT_WINDOW) : 30.0}]
+set insertion_limit [expr {[info exists ::env(TOP_INSERTION_LIMIT)] ? $::env(TOP_INSERTION_LIMIT) : 1e9}]
 set block_name stevia_cls
 source flow/lib/corners.tcl
 source flow/lib/timing.tcl
@@ -56,6 +58,10 @@ foreach corner $flow_corners {
     }
     puts [format "clock_report: %s %s insertion %.1f to %.1f ps, mean %.1f ps over %d registers" $stage $corner \
         [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean [llength $arrivals]]
+    if {$corner eq "SS" && $mean > $insertion_limit} {
+        puts [format "clock_report: mean insertion %.1f ps at SS is over the %.1f ps target" $mean $insertion_limit]
+        incr failures
+    }
 
     dict for {group registers} $port_registers {
         set offsets {}
@@ -80,7 +86,7 @@ foreach corner $flow_corners {
 close $table
 
 if {$failures} {
-    puts "clock_report: $failures port register arrivals outside $window ps of the mean"
+    puts "clock_report: $failures port register arrivals or insertion delays off target"
     exit 1
 }
 puts "clock_report: $stage every port register within $window ps of the mean"
