@@ -23,7 +23,9 @@ add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {$half_pi
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$half_pitch - $strap_width}] \
     -pitch $bump_pitch -offset [expr {$half_pitch - $core_x}]
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The rails reach the M7 straps through stacks whose V6 arrays break the
+# deck's 45 nm spacing at the default cut pitch.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 # Without a wider cut pitch the M8 to M9 via arrays break the deck's spacing.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
