@@ -100,10 +100,10 @@ now puts one back on any input that meets logic. The channel ports had no
 budget for shift mode, and now have the function mode's. The core grid's
 stacks from the M2 rails to the M7 straps put their V6 cuts 34 nm apart, and
 now use a 78 nm pitch. On t07, electrical, sdc, slack and clocks passed
-again with --only, and drc passed with no V6.S.1-2-3 marker. The partition's
-own whole run had been replaced by a later --only run of it, so levels waits
-for the partition's next whole run on this GDS, and record for a whole run
-of the top that passes with --record.
+again with --only, and drc passed with no V6.S.1-2-3 marker. During t06 the
+partition's own whole run had been replaced by a later --only run of it. Its
+next whole run passed at 01:57 on the GDS that t07 merges, so levels and
+record wait only for a whole run of the top, made with --record.
 
 ========================= ============ ==========
 figure                    t07, --only  t06, whole
