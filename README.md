@@ -17,25 +17,25 @@ gives SIGNOFF PASS (27 checks passed, 7 not applicable) on its routed GDS.
 The top `stevia_cls` is routed to GDS; its one whole sign-off run failed drc,
 electrical, sdc, levels and record, and the fixes that followed stand in
 `signoff/pending` until a whole run judges them. The figures below come
-from commit 74a1b29 unless a row names another.
+from commit 3ffdb3d and the runs in `runs/` unless a row names another.
 
 ## Targets and results
 
 | target | limit | partition | top | from |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS | PASS | FAIL, open items in `signoff/pending` | whole runs of both levels |
-| setup at SS, 943 ps, 5% OCV | at least 0 | +15.7 ps | +62.6 ps | sign-off slack |
-| hold at FF | at least 0 | +10.3 ps | +9.2 ps | sign-off slack |
-| flat setup and hold across both levels | at least 0 | | +51.9 ps at SS, +9.7 ps at FF | `make top-flat-timing` |
+| setup at SS, 943 ps, 5% OCV | at least 0 | +15.7 ps | +40.1 ps | sign-off slack (top: partial run t07) |
+| hold at FF | at least 0 | +10.3 ps | +7.4 ps | sign-off slack (top: partial run t07) |
+| flat setup and hold across both levels | at least 0 | | +30.4 ps at SS, +7.5 ps at FF | `make top-flat-timing` |
 | lookup latency | at most 59 cycles | 48 | 48 | bench `workload` |
 | lookups per 1,000 cycles | at least 1,000 | 1,000 | 1,000 | bench `workload` |
 | lookups per 1,000 cycles during a split | at least 750 | 867 | 867 | bench `workload` |
-| static IR drop | 1.0% partition, 1.5% top | 0.54% | 0.89% | sign-off ir |
-| top insertion delay at SS | 300 ps | | 487 ps, missed | `make top-clock-report` |
-| port registers from the mean clock arrival | 30 ps | | within 15 ps | `make top-clock-report` |
+| static IR drop | 1.0% partition, 1.5% top | 0.54% | 0.89%, without the partitions' current (estimate) | sign-off ir |
+| top insertion delay at SS | 300 ps | | 487 ps (sign-off 499 ps), missed | `make top-clock-report` |
+| port registers from the mean clock arrival | 30 ps | | within 13 ps | `make top-clock-report` |
 | partition aspect and starting utilization | at most 1.3, 52% | 1.13, 52% | | `make check-floorplan` |
 | top channels | at most 12 um | | 7.99 and 11.88 um | `make top-check` |
-| SLVT share | at most 25% | 4.6% | 12.7% | placement checks |
+| SLVT share | at most 25% | 4.6% | 14% | placement and layout checks |
 | macro clock ahead of its registers (hold at the macros) | about 40 ps | 31 ps at SS, 20 ps at FF | | partition route report |
 | withdrawn macro | no reference | none | none | `make check-withdrawn` |
 | coverage, lines and branches | at least 90% | 100%, 100% | 98.9%, 96.9% | sign-off coverage |
@@ -67,6 +67,9 @@ Open:
   partitions' own 170 to 225 ps and a 700 um trunk along the middle channel
   set it; port budgets count from the mean arrival, so slack is met. See
   `runs/stevia_cls_layout.rst`.
+- The top's power and IR drop were judged without the partitions' own power,
+  because the partition's run did not cover the merged GDS at that time. The
+  0.89% is therefore an estimate until the next whole top run.
 - A whole `make signoff` from a clean checkout has not been run in one go;
   its stages and checks were run one by one.
 
