@@ -1,7 +1,7 @@
 # cls_partition: one relaxed-tuple hash table with eight 256x64 bucket macros
 kind = "block"
 kit = "asap7"
-cells = 40000                      # ceiling: twice the 20,000-cell estimate
+cells = 14000                      # ceiling: twice the corrected estimate of about 7,000 cells
 
 [[timing.clock]]
 name = "clk"
@@ -23,3 +23,7 @@ top_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x64 = 4.0      # each macro taken as reading every cycle
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: 109.08 x 122.85 um, 52% starting utilization
+max = 13401

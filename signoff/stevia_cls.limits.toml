@@ -1,7 +1,7 @@
 # stevia_cls: request queue, directory, update engine, result formatting and eight partitions
 kind = "block"
 kit = "asap7"
-cells = 32000                      # ceiling: twice the top's own 16,000-cell estimate
+cells = 16000                      # ceiling: twice the top's own corrected estimate of about 8,000 cells
 
 [[timing.clock]]
 name = "clk"
@@ -50,3 +50,7 @@ min = 1000
 [[goal]]
 figure = "bench_split_lookups_per_kcycle"   # workload run: FIGURE split_lookups_per_kcycle, during a split
 min = 750
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: L in a 698.81 x 349.38 um box
+max = 244200
