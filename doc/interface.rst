@@ -342,7 +342,6 @@ data        128   lookup: key in 127:24; rule tokens: the rule; read: the slot
 tag         16    lookup or packet tag
 version     9     version at launch
 hit         1     lookup: a match so far; tokens: done (placed, found, read)
-flag        1     move: removed from the source
 prio        9     lookup: best priority so far; report: status with bit 8 set
 loc         13    table (12:10), bucket (9:2), slot (1:0) of the best match or
                   of the token's work

@@ -16,7 +16,6 @@ module cls_partition
   input  logic [TAG_BITS-1:0]     up_tag,
   input  logic [VERSION_BITS-1:0] up_version,
   input  logic                    up_hit,
-  input  logic                    up_flag,
   input  logic [PRIO_BITS-1:0]    up_prio,
   input  logic [LOC_BITS-1:0]     up_loc,
   input  logic [TABLE_BITS-1:0]   up_table,
@@ -30,7 +29,6 @@ module cls_partition
   output logic [TAG_BITS-1:0]     dn_tag,
   output logic [VERSION_BITS-1:0] dn_version,
   output logic                    dn_hit,
-  output logic                    dn_flag,
   output logic [PRIO_BITS-1:0]    dn_prio,
   output logic [LOC_BITS-1:0]     dn_loc,
   output logic [TABLE_BITS-1:0]   dn_table,
@@ -49,7 +47,6 @@ module cls_partition
     logic [TAG_BITS-1:0]     tag;
     logic [VERSION_BITS-1:0] version;
     logic                    hit;
-    logic                    flag;
     logic [PRIO_BITS-1:0]    prio;
     logic [LOC_BITS-1:0]     loc;
     logic [TABLE_BITS-1:0]   table_number;
@@ -169,7 +166,6 @@ module cls_partition
   assign up_word.tag = up_tag;
   assign up_word.version = up_version;
   assign up_word.hit = up_hit;
-  assign up_word.flag = up_flag;
   assign up_word.prio = up_prio;
   assign up_word.loc = up_loc;
   assign up_word.table_number = up_table;
@@ -388,9 +384,6 @@ module cls_partition
     if (read_done) begin
       token_word.data = read_slot;
     end
-    if (moved_out) begin
-      token_word.flag = 1'b1;
-    end
     if (token_hit) begin
       token_word.hit = 1'b1;
       token_word.loc = {table_id, p3_address, token_slot};
@@ -479,7 +472,6 @@ module cls_partition
   assign dn_tag = dn_word.tag;
   assign dn_version = dn_word.version;
   assign dn_hit = dn_word.hit;
-  assign dn_flag = dn_word.flag;
   assign dn_prio = dn_word.prio;
   assign dn_loc = dn_word.loc;
   assign dn_table = dn_word.table_number;

@@ -42,7 +42,6 @@ module cls_slot_launch
   output logic [15:0]  launch_tag,
   output logic [8:0]   launch_version,
   output logic         launch_hit,
-  output logic         launch_flag,
   output logic [8:0]   launch_prio,
   output logic [12:0]  launch_loc,
   output logic [2:0]   launch_table,
@@ -137,7 +136,6 @@ module cls_slot_launch
 
   // launch register and version
   assign launch_hit = 1'b0;
-  assign launch_flag = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
