@@ -2,8 +2,8 @@
 
 # tree cells and aims
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL*}
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set clock_max_skew 15
@@ -22,9 +22,9 @@ set hold_margin 5
 # buffers go ahead of the root until the branch is no further ahead than
 # the aim, and the last one is sized to come nearest it.
 set macro_clock_lead 40
-set macro_leaf_buffer BUFx8_ASAP7_75t_L
-set macro_root_buffer BUFx12_ASAP7_75t_L
-set macro_delay_buffers {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set macro_leaf_buffer BUFx8_ASAP7_75t_SL
+set macro_root_buffer BUFx12f_ASAP7_75t_SL
+set macro_delay_buffers {BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 
 proc macro_clock_pins {} {
     set pins {}
@@ -64,7 +64,7 @@ proc clock_tree_prepare {} {
 proc clock_tree_finish {} {
     global macro_clock_lead
     set block [ord::get_db_block]
-    set root_net [[$block findBTerm clk] getNet]
+    set root_net [clock_pin_buffer]
 
     # pair leaves and the branch root
     set pins [macro_clock_pins]
@@ -117,6 +117,32 @@ proc clock_tree_finish {} {
         puts [format "clock: macro branch %.1f ps ahead of the registers at SS, last delay buffer %s" $lead $master]
     }
     set ::clock_tree_built 0
+}
+
+# The tree's root sits amid the registers, 50 um from the clock pin, and
+# that wire loaded the top's driver with 14 fF and slowed the edge into the
+# root. A buffer beside the pin takes the wire instead.
+set clock_pin_buffer_cell BUFx16f_ASAP7_75t_SL
+
+proc clock_pin_buffer {} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm clk]
+    set port_net [$port getNet]
+    set net [odb::dbNet_create $block clk_pin_buffered]
+    $net setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        $iterm disconnect
+        $iterm connect $net
+    }
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set core [$block getCoreArea]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+    place_buffer $::clock_pin_buffer_cell clk_pin_buffer [list $x $y] $port_net $net
+    global_connect
+    detailed_placement
+    return $net
 }
 
 proc macro_clock_lead {} {
