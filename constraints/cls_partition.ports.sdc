@@ -22,14 +22,17 @@ set outside [at_mean_arrival clk]
 #   485 in the top channel (wire and repeaters between the two pins)
 #   215 inside the receiving partition (up pin to register, setup)
 # So each partition sees 943 - 28 - 215 = 700 ps outside on both sides.
-# Hold: the receiving partition meets hold on its own from an input that
-# changes at the clock edge (-min 0), so the driving side may assume that
-# nothing outside adds delay (-min 0).
-set chain_inputs [get_ports {up_* rst_n}]
-set_input_delay {*}$outside -max 700 $chain_inputs
-set_input_delay {*}$outside -min 0 $chain_inputs
+# Hold is split at the pins. Every dn_* pin is driven by a P5 register,
+# whose clock-to-output and output buffer keep it steady for at least 35 ps
+# after the mean arrival at FF (about 48 ps as routed), so the driving side
+# is held to that by an output -min of -35 and the receiving side counts
+# it on up_*. With -min 0 on both sides the receiver padded every up_* path
+# for a clock-to-output that the flat design always has.
+set_input_delay {*}$outside -max 700 [get_ports {up_* rst_n}]
+set_input_delay {*}$outside -min 35 [get_ports up_*]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set_output_delay {*}$outside -max 700 [get_ports dn_*]
-set_output_delay {*}$outside -min 0 [get_ports dn_*]
+set_output_delay {*}$outside -min -35 [get_ports dn_*]
 
 # table_id is tied at the top by cells next to the partition's pins.
 set_input_delay {*}$outside -max 50 [get_ports table_id*]

@@ -35,7 +35,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "up_*"
-input_ns = [0.0, 0.7]
+input_ns = [0.035, 0.7]
 
 [[timing.port]]
 name = "rst_n"
