@@ -1,0 +1,72 @@
+# Hand-off views of both levels for chip integration, under build/handoff.
+# The partition's come from its FINAL_STAGE and the top's from
+# HANDOFF_STAGE. Neither level is built here: the views are written from
+# whatever stage files exist, and a missing one stops the run.
+
+HANDOFF := $(B)/handoff
+HANDOFF_STAGE ?= 7_eco
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_LEVELS := cls_partition stevia_cls
+
+handoff_stage = $(if $(filter stevia_cls,$(1)),$(HANDOFF_STAGE),$(FINAL_STAGE))
+handoff_source = $(B)/$(1)/$(call handoff_stage,$(1))
+
+# view:file:source of every file handed off for LEVEL
+handoff_views = \
+    gds:$(HANDOFF)/$(1)/$(1).gds:$(call handoff_source,$(1)).gds \
+    lef:$(HANDOFF)/$(1)/$(1).lef:$(call handoff_source,$(1)).odb \
+    netlist:$(HANDOFF)/$(1)/$(1).v:$(call handoff_source,$(1)).odb \
+    $(foreach corner,ss tt ff,liberty_$(corner):$(HANDOFF)/$(1)/$(1)_$(corner).lib:$(call handoff_source,$(1)).odb+$(call handoff_source,$(1)).spef) \
+    $(foreach corner,ss tt ff,spef_$(corner):$(HANDOFF)/$(1)/$(1)_$(corner).spef:$(call handoff_source,$(1)).spef) \
+    $(foreach mode,func shift ports,sdc_$(mode):$(HANDOFF)/$(1)/constraints/$(1).$(mode).sdc:constraints/$(1).$(mode).sdc)
+handoff_files = $(foreach view,$(call handoff_views,$(1)),$(word 2,$(subst :, ,$(view))))
+
+# What the views session reads. The top's setup reads the partition's views
+# from build/top_views as well.
+handoff_inputs = $(addprefix $(call handoff_source,$(1)).,odb spef gds) flow/lib/views.tcl flow/lib/corners.tcl \
+    flow/lib/constraints.tcl $(wildcard flow/$(1)/setup.tcl flow/$(1)/scan.tcl) $(wildcard constraints/$(1).*.sdc) \
+    $(B)/release/macros.tcl tools/tools.mk $(if $(filter stevia_cls,$(1)),$(TOP_VIEW_FILES))
+
+$(HANDOFF)/%/views.stamp: FORCE
+	@for file in $(call handoff_inputs,$*); do \
+	    test -f $$file || { echo "handoff: no $$file; the $* flow's own make calls build it"; exit 1; }; \
+	done
+	@$(STAMP) $@ $(call handoff_inputs,$*) -w "$(call handoff_stage,$*) $(HANDOFF_CORNERS)"
+
+# The views script reads the stage from FLOW_OUT and writes beside it, so it
+# runs in a folder of links to the stage and never writes into the level's
+# own build.
+$(HANDOFF)/%/views.done: $(HANDOFF)/%/views.stamp
+	rm -rf $(@D)/run
+	mkdir -p $(@D)/run $(@D)/constraints
+	ln -s $(CURDIR)/$(call handoff_source,$*).odb $(CURDIR)/$(call handoff_source,$*).spef $(@D)/run/
+	@for corner in $(HANDOFF_CORNERS); do \
+	    FLOW_BLOCK=$* FLOW_OUT=$(@D)/run FLOW_STAGE=$(call handoff_stage,$*) FLOW_CORNERS=$$corner \
+	        FLOW_ALL_CORNERS="$(HANDOFF_CORNERS)" $(PNR) flow/lib/views.tcl > $(@D)/run/views_$$corner.log 2>&1 \
+	        || { tail -n 30 $(@D)/run/views_$$corner.log; exit 1; }; \
+	done
+	@grep -h "^views:" $(@D)/run/views_*.log
+# The SDC written with the timing views has no driving cells and only the
+# function mode, so the modes' own files go out in its place.
+	rm $(@D)/run/views/$*.sdc.new
+	@for file in $(@D)/run/views/*.new; do mv $$file $(@D)/$$(basename $$file); done
+# one extraction, copied under each corner's name
+	cp $(call handoff_source,$*).gds $(@D)/$*.gds.new
+	@for corner in ss tt ff; do cp $(call handoff_source,$*).spef $(@D)/$*_$$corner.spef.new; done
+	@for mode in func shift ports; do cp constraints/$*.$$mode.sdc $(@D)/constraints/$*.$$mode.sdc.new; done
+	@for file in $(@D)/*.new $(@D)/constraints/*.new; do mv $$file $${file%.new}; done
+	@for file in $(call handoff_files,$*); do test -f $$file || { echo "handoff: $$file was not written"; exit 1; }; done
+	touch $@
+
+# manifest of both levels: view, file, its sha256 and what it was made from
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_LEVELS:%=$(HANDOFF)/%/views.done)
+	@{ printf '# view\tfile\tsha256\tsource\n'; \
+	for entry in $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level))); do \
+	    IFS=: read -r view file source <<< "$$entry"; \
+	    printf '%s\t%s\t%s\t%s\n' "$$view" "$$file" "$$(sha256sum < $$file | cut -d' ' -f1)" "$$source"; \
+	done; } > $@.new
+	@mv $@.new $@
+
+.PHONY: handoff
+handoff: $(HANDOFF)/MANIFEST.txt
+	@cut -f 1,2,4 $<
