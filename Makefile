@@ -172,8 +172,43 @@ gds: $(B)/$(PARTITION)/$(FINAL_STAGE).gds
 check-floorplan: $(B)/$(PARTITION)/2_place.odb
 	tclsh scripts/check_floorplan.tcl flow/$(PARTITION)/setup.tcl $(B)/$(PARTITION)/2_place.def $(B)/$(PARTITION)/synth.v
 
-check-withdrawn: $(B)/$(PARTITION)/2_place.odb
-	scripts/check_withdrawn.sh $(B)/release $(B)
+# The release check reads every netlist, DEF, database, GDS, LEF, Liberty,
+# SPEF and SDC that make signoff and make handoff write at both levels, and
+# each file named here must exist. It builds no layout: only the hand-off
+# views are brought up to date first.
+layout_files = $(B)/$(1)/synth.v $(foreach stage,1_floorplan 2_place 3_clock,$(addprefix $(B)/$(1)/$(stage).,odb def v)) \
+    $(B)/$(1)/4_groute.odb $(foreach stage,5_route 6_final $(filter 7_eco,$(2)),$(addprefix $(B)/$(1)/$(stage).,odb def v spef)) \
+    $(B)/$(1)/$(2).gds
+WITHDRAWN_FILES = $(call layout_files,$(PARTITION),$(FINAL_STAGE)) $(call layout_files,$(TOP),$(TOP_FINAL_STAGE)) \
+    $(addprefix $(VIEWS)/$(PARTITION),.gds .lef .sdc .v $(foreach corner,_ss _tt _ff,$(corner).lib $(corner).spef)) \
+    $(TOP_VIEW_FILES) $(TOP_VIEWS)/cls_partition.gds \
+    $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))) \
+    $(SCAN)/netlists/$(PARTITION).v $(SCAN)/netlists/$(TOP).v $(foreach run,synth layout,$(XCHECK)/$(run)/$(PARTITION).v $(XCHECK)/$(run)/$(TOP).v) \
+    $(TOP_FLAT)/$(TOP).v
+WITHDRAWN_FOLDERS = $(B)/$(PARTITION) $(B)/$(TOP) $(TOP_VIEWS) $(HANDOFF_LEVELS:%=$(HANDOFF)/%) $(B)/signoff/$(PARTITION) \
+    $(B)/signoff/$(TOP) $(SCAN) $(XCHECK) $(TOP_CASES)
+WITHDRAWN_CASES := $(HANDOFF)/withdrawn_cases
+
+# The check must first refuse each bad case, a missing file and an empty
+# folder, and pass the same files with a kept macro.
+check-withdrawn: $(B)/release/macros.tcl handoff
+	@rm -rf $(WITHDRAWN_CASES)
+	@python3 tests/cases/withdrawn_macro/write_cases.py $(B)/release $(WITHDRAWN_CASES)
+	@mkdir -p $(WITHDRAWN_CASES)/empty
+	@for case in tests/cases/withdrawn_macro $(WITHDRAWN_CASES)/bad/*; do \
+	    ! scripts/check_withdrawn.sh $(B)/release $$case > $(WITHDRAWN_CASES)/case.log 2>&1 \
+	        && grep -q "^check_withdrawn: .* names " $(WITHDRAWN_CASES)/case.log \
+	        || { echo "check-withdrawn: $$case was not refused"; cat $(WITHDRAWN_CASES)/case.log; exit 1; }; \
+	done
+	@for case in $(WITHDRAWN_CASES)/missing.odb $(WITHDRAWN_CASES)/empty; do \
+	    ! scripts/check_withdrawn.sh $(B)/release $(WITHDRAWN_CASES)/good $$case > $(WITHDRAWN_CASES)/case.log 2>&1 \
+	        && grep -q "^check_withdrawn: missing expected files (1)" $(WITHDRAWN_CASES)/case.log \
+	        || { echo "check-withdrawn: $$case was not refused as missing"; cat $(WITHDRAWN_CASES)/case.log; exit 1; }; \
+	done
+	@scripts/check_withdrawn.sh $(B)/release $(WITHDRAWN_CASES)/good > $(WITHDRAWN_CASES)/case.log 2>&1 \
+	    || { echo "check-withdrawn: the good cases were refused"; cat $(WITHDRAWN_CASES)/case.log; exit 1; }
+	@echo "check-withdrawn: refused $$(ls $(WITHDRAWN_CASES)/bad | wc -l) bad files, a missing file and an empty folder"
+	scripts/check_withdrawn.sh $(B)/release $(WITHDRAWN_FILES) $(WITHDRAWN_FOLDERS)
 
 # Each check must refuse its bad input under tests/cases.
 .PHONY: test-checks
