@@ -70,3 +70,17 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_LEVELS:%=$(HANDOFF)/%/views.done)
 .PHONY: handoff
 handoff: $(HANDOFF)/MANIFEST.txt
 	@cut -f 1,2,4 $<
+
+# Generated tables of the integration notes and the rebank note, from the
+# DEF of each level's hand-off stage. The clock pin's final place is not
+# known yet, so the pin map leaves it open.
+.PHONY: pin-map macro-map
+pin-map:
+	@mkdir -p $(HANDOFF)
+	python3 scripts/pin_map.py $(call handoff_source,stevia_cls).def --pending clk > $(HANDOFF)/pin_map.rst
+	@cat $(HANDOFF)/pin_map.rst
+
+macro-map:
+	@mkdir -p $(HANDOFF)
+	python3 scripts/macro_map.py $(call handoff_source,cls_partition).def > $(HANDOFF)/macro_map.rst
+	@cat $(HANDOFF)/macro_map.rst
