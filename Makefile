@@ -174,7 +174,7 @@ check-floorplan: $(B)/$(PARTITION)/2_place.odb
 
 # The release check reads every netlist, DEF, database, GDS, LEF, Liberty,
 # SPEF and SDC that make signoff and make handoff write at both levels, and
-# each file named here must exist. It builds no layout: only the hand-off
+# each file named here must exist. It builds no layout, and only the hand-off
 # views are brought up to date first.
 layout_files = $(B)/$(1)/synth.v $(foreach stage,1_floorplan 2_place 3_clock,$(addprefix $(B)/$(1)/$(stage).,odb def v)) \
     $(B)/$(1)/4_groute.odb $(foreach stage,5_route 6_final $(filter 7_eco,$(2)),$(addprefix $(B)/$(1)/$(stage).,odb def v spef)) \

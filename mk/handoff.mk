@@ -1,6 +1,6 @@
 # Hand-off views of both levels for chip integration, under build/handoff.
 # The partition's come from its FINAL_STAGE and the top's from
-# HANDOFF_STAGE. Neither level is built here: the views are written from
+# HANDOFF_STAGE. Neither level is built here. The views are written from
 # whatever stage files exist, and a missing one stops the run.
 
 HANDOFF := $(B)/handoff
