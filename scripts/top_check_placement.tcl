@@ -112,12 +112,12 @@ puts [format "top_check: %d chain links, dn_valid at most %.1f um from the next 
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     set box [[lindex [$bterm getBPins] 0] getBBox]
-    if {[string match res_* $name]} {
+    if {[string match res_* $name] || $name eq "clk"} {
         set notch_gap [expr {$notch_y - [$box yMax]}]
         if {$notch_gap < 0 || $notch_gap > 2 * [[[ord::get_db_tech] findLayer M5] getPitch] || [$box xMin] < $notch_x} {
             check_failed "$name is not on the notch's south-facing edge"
         }
-    } elseif {[string match req_* $name] || $name in {clk rst_n scan_en} || [string match scan_in* $name]} {
+    } elseif {[string match req_* $name] || $name in {rst_n scan_en} || [string match scan_in* $name]} {
         if {[$box xMin] != [$die xMin]} { check_failed "$name is not on the west edge" }
     }
 }

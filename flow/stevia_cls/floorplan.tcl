@@ -129,10 +129,13 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # pins
-# Requests, reset, clock and scan inputs enter on the west edge of the top
-# region, where their registers are. Results leave on the notch's south-facing
-# edge above the last partition, next to result formatting, and the scan
-# outputs on the same edge near the inner corner.
+# Requests, reset and scan inputs enter on the west edge of the top region,
+# where their registers are. Results leave on the notch's south-facing edge
+# above the last partition, next to result formatting, and the scan outputs
+# on the same edge near the inner corner. The clock enters on that edge too,
+# at the inner corner, which lies over the middle of the middle channel, so
+# no partition's clock pin is more than about 400 um from it (700 from the
+# west edge).
 proc ports_like {pattern} {
     set names {}
     foreach bterm [$::block getBTerms] {
@@ -179,7 +182,7 @@ proc place_notch_pins {names start pitch} {
 }
 
 set request_data [ports_like req_data*]
-set west_pins [concat [ports_like scan_in*] [lrange $request_data 0 63] {clk rst_n scan_en req_valid req_ready} [lrange $request_data 64 end]]
+set west_pins [concat [ports_like scan_in*] [lrange $request_data 0 63] {rst_n scan_en req_valid req_ready} [lrange $request_data 64 end]]
 
 # The west pins spread over the top region's height at most, on whole M4 tracks.
 set west_track [lindex [track_grid $west_pin_layer y] 1]
@@ -197,6 +200,7 @@ set result_start [expr {([$last_partition xMin] + [$last_partition xMax] - $resu
 set next [place_notch_pins $result_pins $result_start $pitch]
 if {$next > $die_width - $margin} { error "floorplan: result pins run past the east edge" }
 place_notch_pins [ports_like scan_out*] [expr {$notch_x + $margin + 4 * $pitch}] $pitch
+place_notch_pins clk [expr {$notch_x + $margin}] $pitch
 
 # register regions
 # Registers that must sit at one end of a long wire are held in small
