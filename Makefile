@@ -262,7 +262,12 @@ routed-picture: $(B)/$(PARTITION)/$(FINAL_STAGE).odb
 
 # what CI runs of the layout
 .PHONY: ci-flow
-ci-flow: place check-floorplan check-withdrawn test-checks test-place-checks equiv gds views test-late-checks
+ci-flow: place check-floorplan check-withdrawn-partition test-checks test-place-checks equiv gds views test-late-checks
+
+# CI builds no top layout, so it checks the partition's own build alone.
+.PHONY: check-withdrawn-partition
+check-withdrawn-partition: $(B)/$(PARTITION)/2_place.odb
+	scripts/check_withdrawn.sh $(B)/release $(B)/$(PARTITION)
 
 .PHONY: clean
 clean:
