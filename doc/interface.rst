@@ -281,6 +281,17 @@ Split
 5. The insert of step 1 is tried once more. Its report carries flag 4, and is
    ``inserted`` or ``no_room``.
 
+Step 4 never finds a full target bucket. The target was swept while it was
+disabled, and nothing writes it before the directory token of step 3,
+because inserts, deletes and moves act only in enabled tables and the engine
+runs one packet at a time. At most four rules move into the empty table per
+split, one for each source slot. When the engine reads a rule's bucket in the
+target, at most three rules have arrived before it, so even if all three
+share that bucket its last slot is still empty. Every source rule therefore
+moves, and the branch in which a rule stays in the source is never taken. The
+testbench asserts this in every run, and no run covers that branch. It
+follows too that a move token always finds room at its destination.
+
 Delete
 ~~~~~~
 

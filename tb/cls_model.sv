@@ -328,6 +328,7 @@ package cls_model;
       int target;
       int source;
       int source_bucket;
+      int target_bucket;
       directory_t mask;
       report = '0;
       report.tag = tag;
@@ -367,8 +368,16 @@ package cls_model;
         if (priority_of(set[i]) > mask.max_priority) mask.max_priority = priority_of(set[i]);
       end
       directory_token(target, mask);
-      for (int i = 1; i < set.size(); i++)
-        if (last_slot_empty(target, rule_bucket(set[i], target))) move_token(set[i], source, target);
+
+      // The target was swept empty and at most three rules moved in before
+      // this one, so its last slot is free and no rule stays behind.
+      for (int i = 1; i < set.size(); i++) begin
+        target_bucket = rule_bucket(set[i], target);
+        assert (last_slot_empty(target, target_bucket))
+          else $error("split of %h: source rule %0d finds target table %0d bucket %0d full", tag, i, target,
+                      target_bucket);
+        if (last_slot_empty(target, target_bucket)) move_token(set[i], source, target);
+      end
       report.status = insert_token(rule, where) ? STATUS_INSERTED : STATUS_NO_ROOM;
       report.status |= FLAG_SPLIT;
       report.location = where;
