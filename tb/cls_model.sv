@@ -43,6 +43,7 @@ package cls_model;
     logic [12:0] location;
     int version;
     int steps;
+    int scan_reads;
   } report_t;
 
   typedef struct packed {
@@ -421,7 +422,10 @@ package cls_model;
       end else if (count == 1) begin
         last_rule = '0;
         for (int bucket = 0; bucket < BUCKETS; bucket++)
-          if (!is_empty(slot_at(found_table, bucket, 0))) last_rule = slot_at(found_table, bucket, 0);
+          if (!is_empty(slot_at(found_table, bucket, 0))) begin
+            last_rule = slot_at(found_table, bucket, 0);
+            report.scan_reads = bucket + 1;
+          end
         moved = 0;
         for (int t = 0; t < TABLES && !moved; t++) begin
           if (t != found_table && directory[t].enabled && compatible(last_rule, directory[t])) begin

@@ -8,6 +8,7 @@ module stevia_tb;
   localparam int CREDITS = 4;
   localparam int MAX_ERRORS = 20;
   localparam int REPORT_TIMEOUT = 6000;
+  localparam int SCAN_SLACK = 40;
 
   logic clk;
   logic rst_n;
@@ -64,6 +65,7 @@ module stevia_tb;
     report_t report;
     int cycle;
     int lookups_at_key;
+    int lows_at_key;
     logic has_header;
     int beats;
   } report_entry_t;
@@ -75,6 +77,7 @@ module stevia_tb;
     int key_cycle;
     int cycle;
     int lookups;
+    int scan_reads;
   } received_t;
 
   typedef struct packed {
@@ -133,6 +136,7 @@ module stevia_tb;
   int last_low_run;
   int longest_low_run;
   int single_lows;
+  int lows_at_report;
   int unreported_beats;
   int queue_full_until;
   bit run_exempt;
@@ -183,6 +187,7 @@ module stevia_tb;
     last_low_run = 0;
     longest_low_run = 0;
     single_lows = 0;
+    lows_at_report = 0;
     unreported_beats = 0;
     queue_full_until = -1;
     run_exempt = 0;
@@ -327,6 +332,7 @@ module stevia_tb;
   function automatic void check_report(input logic [47:0] data);
     report_entry_t entry;
     received_t record;
+    int reads;
     if (reports.size() == 0) begin
       fail($sformatf("report %h with no packet outstanding", data));
       return;
@@ -348,6 +354,21 @@ module stevia_tb;
       fail($sformatf("report %h: version stepped from %0d to %0d within one packet", data[47:32],
                      last_report_version, data[21:13]));
     if (entry.report.steps > max_steps) max_steps = entry.report.steps;
+
+    // A merge reads slot 0 of every bucket from 0 up to its rule's, each
+    // read a one-cycle booking. The count starts at the key beat or at the
+    // previous report, whichever is later, so earlier packets' tokens stay
+    // out of it. Reads still in flight behind the found one, the
+    // destination reads, the directory token and the report make the slack.
+    if (entry.report.scan_reads > 0) begin
+      reads = single_lows - (entry.lows_at_key > lows_at_report ? entry.lows_at_key : lows_at_report);
+      if (verbose) $display("cycle %0d: merge of packet %h, %0d one-cycle bookings for %0d buckets", cycle,
+                            entry.report.tag, reads, entry.report.scan_reads);
+      if (reads < entry.report.scan_reads || reads > entry.report.scan_reads + SCAN_SLACK)
+        fail($sformatf("merge of packet %h: %0d one-cycle bookings, a scan up to bucket %0d reads %0d", entry.report.tag,
+                       reads, entry.report.scan_reads - 1, entry.report.scan_reads));
+    end
+    lows_at_report = single_lows;
     if (entry.report.status[4] && !split_after_reset) begin
       split_after_reset = 1;
       if (cycle < release_edge + 8 + 5 * (BUCKETS - 1))
@@ -371,6 +392,7 @@ module stevia_tb;
     record.key_cycle = entry.cycle;
     record.cycle = cycle;
     record.lookups = lookups_accepted - entry.lookups_at_key;
+    record.scan_reads = entry.report.scan_reads;
     received.push_back(record);
   endfunction
 
@@ -392,6 +414,7 @@ module stevia_tb;
     report_seen = 0;
     split_after_reset = 0;
     single_lows = 0;
+    lows_at_report = 0;
     h4_kind = -1;
   endfunction
 
@@ -418,6 +441,7 @@ module stevia_tb;
       pending.report = report;
       pending.cycle = cycle;
       pending.lookups_at_key = lookups_accepted;
+      pending.lows_at_key = single_lows;
       pending.has_header = (req_data[127:120] == TYPE_HEADER) || (req_data[127:120] == TYPE_KEY && header_before);
       pending.beats = (req_data[127:120] == TYPE_HEADER) ? 1 : (req_data[127:120] == TYPE_KEY && header_before) ? 2 : 1;
       reports.push_back(pending);
