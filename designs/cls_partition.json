@@ -44,10 +44,10 @@
       "+test=reset_window",
       "+test=booking_r1",
       "+test=overwrite_r2",
-      "+test=version_r3",
-      "+test=merge_r4",
+      "+test=version_r3,version_wrap",
+      "+test=merge_r4,merge_scan",
       "+test=backpressure_r7",
-      "+test=malformed_r7",
+      "+test=malformed_r7,prefix_lengths",
       "+test=split_choice",
       "+test=reports"
     ],

@@ -96,6 +96,15 @@ beat, the report carries bits 119:104 of that beat, and a pending header
 stays pending. A bad opcode or a prefix length above 32 (in either field) is
 found when the key beat completes the packet, and gives one report.
 
+An insert or delete with a prefix length above 32 sends no token into the
+chain. The rule set and the version stay as they were, and the report
+carries the current version, as a sync report does. For example, an insert
+whose source prefix length is 33 leaves every slot where it was and steps
+nothing, and the next insert is placed as if that packet had never come.
+Because of this, no slot is ever written with a source prefix length from 33
+to 62. Every slot that a lookup or a token reads has a source prefix length of
+0 to 32 (a rule) or 63 (a cleared slot).
+
 Results
 -------
 

@@ -100,6 +100,7 @@ module stevia_tb;
 
   // monitor state
   int cycle;
+  int scenario_start;
   int errors;
   int watchdog_cycles;
   bit started;
@@ -159,6 +160,7 @@ module stevia_tb;
     scan_en = 1'b0;
     scan_in = '0;
     cycle = -1;
+    scenario_start = 0;
     errors = 0;
     watchdog_cycles = 20000;
     started = 0;
@@ -660,13 +662,27 @@ module stevia_tb;
       fail($sformatf("packet %h ended with status %h, the run was written for %h", tag, received[index].status, status));
   endfunction
 
+  function automatic void expect_scan(input logic [15:0] tag, input int buckets);
+    int index;
+    index = find_received(tag);
+    if (index < 0) fail($sformatf("no report seen for %h", tag));
+    else if (received[index].scan_reads != buckets)
+      fail($sformatf("merge of packet %h scanned %0d buckets, the run was written for %0d", tag,
+                     received[index].scan_reads, buckets));
+  endfunction
+
+  function automatic void set_watchdog(input int length);
+    watchdog_cycles = scenario_start + length;
+  endfunction
+
   task automatic pulse_reset(input int length);
     rst_n = 1'b0;
     wait_cycles(length);
     rst_n = 1'b1;
   endtask
 
-  task automatic finish_run();
+  // everything sent has its result, and the stream is stopped
+  task automatic drain();
     int deadline;
     wait_quiet();
     lookup_stream = 0;
@@ -675,6 +691,9 @@ module stevia_tb;
     wait_cycles(8);
     if (lookups.size() > 0) fail($sformatf("%0d lookups never got a result", lookups.size()));
     if (reports.size() > 0) fail($sformatf("%0d reports never arrived", reports.size()));
+  endtask
+
+  task automatic finish_run();
     $display("cycles %0d, lookups %0d (%0d hits), reports %0d, most version steps in one packet %0d",
              cycle, lookups_checked, hits_checked, reports_received, max_steps);
     if (max_steps > 7) fail($sformatf("model took %0d version steps for one packet", max_steps));
@@ -698,7 +717,7 @@ module stevia_tb;
     int split_index;
     int split_rate;
     int window_lookups;
-    watchdog_cycles = 17000;
+    set_watchdog(17000);
     lookup_stream = 1;
     pulse_reset(8);
 
@@ -718,7 +737,7 @@ module stevia_tb;
       crowd[i] = rule(ip(10, 1, i + 1, 0), 24, ip(20, 5, 0, 0), 16, 2000, 443, 6, 3'b000, 50 + 10 * (i % 3));
     for (int i = 0; i < 4; i++) insert(crowd[i], i % 2);
     wait_quiet();
-    wait_until(2800);
+    wait_until(scenario_start + 2800);
     insert(crowd[4]);
     split_tag = last_tag;
     sync();
@@ -770,7 +789,7 @@ module stevia_tb;
   // reset in mid traffic, then a header and a lookup in cycle H+4
   task automatic run_reset_mid();
     logic [127:0] rules [6];
-    watchdog_cycles = 5000;
+    set_watchdog(5000);
     lookup_stream = 1;
     pulse_reset(8);
     for (int i = 0; i < 6; i++)
@@ -805,7 +824,7 @@ module stevia_tb;
   // minimum reset from a random start, and again in mid traffic
   task automatic run_reset_min_random();
     logic [127:0] rules [4];
-    watchdog_cycles = 4000;
+    set_watchdog(4000);
     lookup_stream = 1;
     pulse_reset(4);
     for (int i = 0; i < 4; i++)
@@ -828,7 +847,7 @@ module stevia_tb;
 
   // a beat offered in every cycle around each reset, at several phases
   task automatic run_reset_window();
-    watchdog_cycles = 3000;
+    set_watchdog(3000);
     lookup_stream = 1;
     pulse_reset(5);
     for (int i = 0; i < 10; i++) begin
@@ -1061,7 +1080,7 @@ module stevia_tb;
     int destination;
     logic [127:0] remaining;
     int drill [11] = '{10, 40, 20, 15, -2, 15, -4, 50, -1, 30, -3};
-    watchdog_cycles = 40000;
+    set_watchdog(40000);
     lookup_stream = 1;
     pulse_reset(8);
     foreach (table_inserts[i]) table_inserts[i] = 0;
@@ -1092,7 +1111,7 @@ module stevia_tb;
 
     // Each table's first pooled bucket is kept full and churned, so every
     // slot position sees inserts, deletes and lookups.
-    while (cycle < 24000) begin
+    while (cycle < scenario_start + 24000) begin
       wait_sent();
       refocus();
       choice = $urandom_range(0, 99);
@@ -1170,7 +1189,7 @@ module stevia_tb;
     logic [127:0] first;
     logic [127:0] again;
     logic [127:0] rules [5];
-    watchdog_cycles = 5000;
+    set_watchdog(5000);
     lookup_stream = 1;
     pulse_reset(8);
     first = rule(ip(10, 1, 0, 0), 16, ip(20, 1, 0, 0), 16, 1, 2, 6, 3'b000, 40);
@@ -1204,7 +1223,7 @@ module stevia_tb;
   task automatic run_version();
     logic [127:0] anchor;
     logic [127:0] moving [5];
-    watchdog_cycles = 5000;
+    set_watchdog(5000);
     lookup_stream = 1;
     pulse_reset(8);
     anchor = rule(ip(10, 2, 0, 0), 16, ip(20, 2, 0, 0), 16, 5001, 53, 17, 3'b000, 10);
@@ -1232,7 +1251,7 @@ module stevia_tb;
     logic [127:0] crowd [10];
     logic [127:0] fill [3];
     logic [15:0] kept_tag;
-    watchdog_cycles = 12000;
+    set_watchdog(12000);
     lookup_stream = 1;
     pulse_reset(8);
     anchor = rule(ip(10, 3, 0, 0), 16, ip(20, 3, 0, 0), 16, 7001, 8000, 6, 3'b000, 5);
@@ -1265,7 +1284,7 @@ module stevia_tb;
   // more packets than credits, so the queue fills and holds the channel
   task automatic run_backpressure();
     logic [127:0] rules [8];
-    watchdog_cycles = 4000;
+    set_watchdog(4000);
     check_booking = 0;
     lookup_stream = 1;
     pulse_reset(8);
@@ -1300,7 +1319,7 @@ module stevia_tb;
     logic [127:0] good;
     logic [127:0] beat;
     logic [3:0] opcodes [4];
-    watchdog_cycles = 4000;
+    set_watchdog(4000);
     lookup_stream = 1;
     pulse_reset(8);
     good = rule(ip(10, 6, 0, 0), 16, ip(20, 6, 0, 0), 16, 11, 12, 6, 3'b000, 77);
@@ -1372,7 +1391,7 @@ module stevia_tb;
     logic [127:0] late;
     int merge_index;
     int split_index;
-    watchdog_cycles = 8000;
+    set_watchdog(8000);
     lookup_stream = 1;
     pulse_reset(8);
     first = rule(ip(10, 4, 0, 0), 16, ip(20, 4, 0, 0), 16, 9000, 9001, 6, 3'b000, 30);
@@ -1403,7 +1422,7 @@ module stevia_tb;
   // many reports under full lookup traffic
   task automatic run_reports();
     logic [127:0] beat;
-    watchdog_cycles = 3000;
+    set_watchdog(3000);
     lookup_stream = 1;
     pulse_reset(8);
     for (int i = 0; i < 60; i++) begin
@@ -1422,12 +1441,174 @@ module stevia_tb;
     wait_cycles(60);
   endtask
 
-  initial begin
-    test_name = "workload";
-    verbose = $test$plusargs("verbose");
-    void'($value$plusargs("test=%s", test_name));
-    $display("test %s", test_name);
-    case (test_name)
+  // Inserts and deletes with a prefix length of 33 to 36 in either field,
+  // between good packets. Each bad rule outranks every rule of the bucket
+  // it hashes to, so a placed copy would move them, and each bad delete
+  // differs from a held rule in its length alone.
+  task automatic run_prefix_lengths();
+    logic [127:0] base;
+    logic [127:0] good [5];
+    logic [127:0] edge_rule;
+    logic [127:0] bad;
+    int version_before;
+    set_watchdog(10000);
+    lookup_stream = 1;
+    pulse_reset(8);
+    base = rule(ip(10, 8, 0, 0), 16, ip(20, 8, 0, 0), 16, 1200, 1201, 6, 3'b000, 30);
+    for (int i = 0; i < 5; i++)
+      good[i] = rule(ip(10, 8, i + 1, 0), 24, ip(20, 8, 0, 64 * (i % 4)), 26, 1200, 1201, 6, 3'b000, 40 + 5 * i);
+    insert(base);
+    insert(good[0]);
+    insert(good[1], 1);
+    wait_quiet();
+
+    // every length in either field, as insert and as delete
+    version_before = model.version;
+    for (int length = 33; length <= 36; length++)
+      for (int field = 0; field < 2; field++) begin
+        bad = good[0];
+        bad[8:0] = 9'd300;
+        if (field == 0) bad[23:18] = 6'(length);
+        else bad[17:12] = 6'(length);
+        send(OPCODE_INSERT, bad, length % 2);
+        bad = good[1];
+        if (field == 0) bad[23:18] = 6'(length);
+        else bad[17:12] = 6'(length);
+        send(OPCODE_DELETE, bad, field);
+      end
+    wait_quiet();
+    expect_status(last_tag, STATUS_MALFORMED);
+    if (model.version != version_before) fail("the model stepped the version for a malformed packet");
+
+    // The bucket takes exactly one more rule, and the next overflows it.
+    insert(good[2]);
+    wait_quiet();
+    expect_status(last_tag, STATUS_INSERTED);
+    insert(good[3]);
+    wait_quiet();
+    expect_status(last_tag, STATUS_INSERTED | FLAG_SPLIT);
+
+    // bad packets between good ones, with lookups inside them
+    bad = good[2];
+    bad[17:12] = 6'd35;
+    send(OPCODE_DELETE, bad, 2);
+    remove(good[2]);
+    bad = good[4];
+    bad[23:18] = 6'd34;
+    bad[17:12] = 6'd36;
+    send(OPCODE_INSERT, bad, 3);
+    insert(good[4], 1);
+    bad = base;
+    bad[23:18] = 6'd33;
+    send(OPCODE_DELETE, bad);
+    remove(base, 2);
+    wait_quiet();
+
+    // lengths of exactly 32 are rules
+    edge_rule = rule(ip(10, 8, 9, 9), 32, ip(20, 8, 9, 9), 32, 1200, 1201, 6, 3'b000, 90);
+    insert(edge_rule);
+    wait_quiet();
+    expect_status(last_tag, STATUS_INSERTED);
+    wait_cycles(60);
+    remove(edge_rule);
+    remove(good[0]);
+    wait_quiet();
+    wait_cycles(60);
+  endtask
+
+  // the rule with the protocol that puts it into one bucket of a mask with
+  // an exact protocol, which the hash takes unrotated
+  function automatic logic [127:0] in_bucket(input logic [127:0] rule_bits, input directory_t mask, input int bucket);
+    logic [127:0] result;
+    result = rule_bits;
+    result[31:24] = 8'd0;
+    result[31:24] = bucket_of(result[127:24], mask) ^ bucket[7:0];
+    return result;
+  endfunction
+
+  // Merges whose last rule sits in bucket 0 and in bucket 255, so that the
+  // scan reads one bucket and then all of them, kept and moved.
+  task automatic run_merge_scan();
+    logic [127:0] anchor;
+    logic [127:0] first;
+    logic [127:0] last;
+    logic [127:0] wide;
+    directory_t mask;
+    set_watchdog(12000);
+    lookup_stream = 1;
+    pulse_reset(8);
+    anchor = rule(ip(10, 7, 0, 0), 16, ip(20, 7, 0, 0), 16, 6000, 6001, 6, 3'b000, 20);
+    mask = mask_of(anchor);
+    first = in_bucket(rule(ip(10, 7, 1, 0), 24, ip(20, 7, 0, 0), 16, 6000, 6001, 0, 3'b000, 30), mask, 0);
+    last = in_bucket(rule(ip(10, 7, 2, 0), 24, ip(20, 7, 0, 0), 16, 6000, 6001, 0, 3'b000, 25), mask, BUCKETS - 1);
+    wide = rule(ip(10, 0, 0, 0), 8, ip(20, 7, 0, 0), 16, 6000, 6001, 6, 3'b000, 15);
+    insert(anchor);
+    insert(first);
+    wait_quiet();
+    remove(anchor);
+    wait_quiet();
+    expect_status(last_tag, STATUS_DELETED | FLAG_KEPT);
+    expect_scan(last_tag, 1);
+
+    insert(last);
+    remove(first, 1);
+    wait_quiet();
+    expect_status(last_tag, STATUS_DELETED | FLAG_KEPT);
+    expect_scan(last_tag, BUCKETS);
+
+    // a wider table behind, which takes the rule of bucket 0
+    insert(wide);
+    insert(first);
+    wait_quiet();
+    remove(last);
+    wait_quiet();
+    expect_status(last_tag, STATUS_DELETED | FLAG_DISABLED);
+    expect_scan(last_tag, 1);
+    wait_cycles(60);
+  endtask
+
+  // More than 512 version steps over a few tables, with lookups aimed at
+  // every live rule, so lookups and reports carry the version through its
+  // wrap.
+  task automatic run_version_wrap();
+    logic [127:0] picked;
+    int t;
+    int primary;
+    int choice;
+    set_watchdog(60000);
+    lookup_stream = 1;
+    pulse_reset(8);
+    foreach (table_inserts[i]) table_inserts[i] = 0;
+    foreach (pool_mask[i]) pool_mask[i] = '1;
+    for (int shape = 0; shape < 3; shape++) insert(shape_rule(shape));
+    wait_sent();
+    while (model.version < VERSIONS + 100) begin
+      wait_sent();
+      refocus();
+      choice = $urandom_range(0, 99);
+      t = pick_table();
+      primary = pool_bucket(t, 0);
+      if (filled(t, primary) < SLOTS && choice < 45) begin
+        insert(table_rule(t, 0));
+        table_inserts[t]++;
+      end else if (choice < 80 && live_rule(t, picked)) begin
+        remove(picked);
+      end else if (choice < 90) begin
+        remove(table_rule(t, 1));
+      end else begin
+        insert(table_rule(t, 1));
+        table_inserts[t]++;
+      end
+    end
+    wait_quiet();
+    if (known_version < VERSIONS) fail($sformatf("the last report saw version %0d, short of the wrap", known_version));
+  endtask
+
+  task automatic run_scenario(input string name);
+    scenario_start = cycle + 1;
+    check_booking = 1;
+    longest_low_run = 0;
+    case (name)
       "workload": run_workload();
       "reset_mid": run_reset_mid();
       "reset_min_random": run_reset_min_random();
@@ -1440,11 +1621,33 @@ module stevia_tb;
       "malformed_r7": run_malformed();
       "split_choice": run_split_choice();
       "reports": run_reports();
+      "prefix_lengths": run_prefix_lengths();
+      "merge_scan": run_merge_scan();
+      "version_wrap": run_version_wrap();
       default: begin
-        $display("BENCH FAIL unknown test %s", test_name);
+        $display("BENCH FAIL unknown test %s", name);
         $finish;
       end
     endcase
+    drain();
+  endtask
+
+  // +test takes one scenario or several separated by commas, each run from
+  // its own reset in the order given
+  initial begin
+    string scenarios [$];
+    int first;
+    test_name = "workload";
+    verbose = $test$plusargs("verbose");
+    void'($value$plusargs("test=%s", test_name));
+    $display("test %s", test_name);
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        scenarios.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    foreach (scenarios[i]) run_scenario(scenarios[i]);
     finish_run();
   end
 
