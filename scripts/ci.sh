@@ -39,6 +39,7 @@ step function_partition signoff_step build/ci/function_partition signoff/cls_par
     --only lock,design,bench,coverage,mutants --out build/signoff/ci_cls_partition_function
 step function_top signoff_step build/ci/function_top signoff/stevia_cls.toml \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci_stevia_cls_function
+step plan_compare make plan-compare
 
 # partition flow through placement, its checks and equivalence
 step flow_partition make ci-flow

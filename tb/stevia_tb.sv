@@ -89,6 +89,7 @@ module stevia_tb;
   cls_reference model;
   string test_name;
   bit verbose;
+  bit trace_results;
 
   lookup_entry_t lookups [$];
   report_entry_t reports [$];
@@ -509,6 +510,7 @@ module stevia_tb;
       if (due) fail($sformatf("no result for lookup %h, %0d cycles after its transfer", lookups[0].tag, LATENCY));
       return;
     end
+    if (trace_results) $display("RESULT %0d %h", cycle, res_data);
     if ($isunknown(res_data)) fail($sformatf("res_data %h has unknown bits", res_data));
     if (res_data[31] === 1'b0 && res_data[30] === 1'b1) begin
       if (due) fail($sformatf("report %h displaced the result of lookup %h", res_data, lookups[0].tag));
@@ -1639,6 +1641,7 @@ module stevia_tb;
     int first;
     test_name = "workload";
     verbose = $test$plusargs("verbose");
+    trace_results = $test$plusargs("trace_results");
     void'($value$plusargs("test=%s", test_name));
     $display("test %s", test_name);
     first = 0;
