@@ -106,11 +106,25 @@ Figures of the 256x128 plan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The 256x128 plan had the same pipeline, because a 256x128 macro also read in
-one cycle. Its figures, which the workload run must repeat exactly, are a
-latency of 48 cycles, 1,000 lookups in 1,000 cycles without update traffic,
-and at least 800 lookups in 1,000 cycles during a split (the engine books at
-most one launch slot in five). The specification's own limits are 59 cycles,
-1,000 and 750.
+one cycle. ``make plan-compare`` measures both organizations. It runs the
+workload twice with the same seed, once on the built bucket memory (two
+256x64 macros per slot) and once on a simulation model of the plan with one
+128-bit word per slot, and compares the two result streams cycle by cycle.
+All 12,046 results are equal, and both runs print the same figures
+(``latency_cycles``, ``lookups_per_kcycle`` and ``split_lookups_per_kcycle``).
+
+=================================== ======== ======== ==============
+figure                              built    plan     specification
+=================================== ======== ======== ==============
+latency (cycles)                    48       48       59 at most
+lookups per 1,000 idle cycles       1,000    1,000    1,000
+lookups per 1,000 cycles of a split 867      867      750 at least
+=================================== ======== ======== ==============
+
+The split figure counts the lookups taken between the key beat of the
+workload's first split and its report. The workload run fails below 800,
+the bound that follows from the engine booking at most one launch slot in
+five.
 
 Clocking
 --------
