@@ -61,15 +61,18 @@ table, 8,192 rules in all. The handle has 22 bits: 3 for the table, 8 for the
 bucket, 2 for the slot and 9 for the version.
 
 The first synthesis with ``SLOTS`` = 4 (slow corner, 943 ps, before scan)
-counted far fewer cells than the plan's estimates.
+counted far fewer cells than the plan's estimates. The current RTL
+(commit 0e290af) synthesizes with every register kept, for the
+equivalence checks, and the ceilings locked at RTL freeze are twice the
+corrected sizes.
 
-=========== ========== ======== =========== ===========
-level       cells      flops    plan        locked ceiling
-=========== ========== ======== =========== ===========
-partition   6,008      2,168    20,000      40,000
-top, own    7,815      3,409    16,000      32,000
-block       55,879     20,753   176,000
-=========== ========== ======== =========== ===========
+=========== ======================= ========================= ======== ===============
+level       first synthesis         current synthesis         plan     locked ceiling
+=========== ======================= ========================= ======== ===============
+partition   6,008 cells, 2,168 flops 7,012 cells, 2,165 flops  20,000   14,000
+top, own    7,815 cells, 3,409 flops 7,981 cells, 3,438 flops  16,000   16,000
+block       55,879 cells             64,077 cells              176,000
+=========== ======================= ========================= ======== ===============
 
 The partition is dominated by its read register, the four comparators and
 the bucket update, and the top by the configuration queue and the launch and
@@ -288,7 +291,12 @@ SLVT cells stay under 25% of the cells at each level.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 08494fd, after the first layout and sign-off
+The RTL was frozen as of commit 08494fd, after the first layout and sign-off
 runs of both levels asked for no RTL change. The partition outline is fixed
 at that point at 109.08 x 122.85 um. A later change to the RTL needs a reason
 from a sign-off report, a review or a failing test, named in its commit.
+
+One change followed, in commit 0e290af. The move word's removed-from-source
+flag was written by the partitions and read by nothing, so its chain wires
+and registers were dead logic, and the mutants on it survived every test.
+It was removed from the word, the partitions' ports and the launch.
