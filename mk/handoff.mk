@@ -8,13 +8,16 @@ HANDOFF_STAGE ?= 7_eco
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_LEVELS := cls_partition stevia_cls
 
+# The top's die is an L, and its abstract is cut to it.
+HANDOFF_L_SHAPED := stevia_cls
+
 handoff_stage = $(if $(filter stevia_cls,$(1)),$(HANDOFF_STAGE),$(FINAL_STAGE))
 handoff_source = $(B)/$(1)/$(call handoff_stage,$(1))
 
 # view:file:source of every file handed off for LEVEL
 handoff_views = \
     gds:$(HANDOFF)/$(1)/$(1).gds:$(call handoff_source,$(1)).gds \
-    lef:$(HANDOFF)/$(1)/$(1).lef:$(call handoff_source,$(1)).odb \
+    lef:$(HANDOFF)/$(1)/$(1).lef:$(call handoff_source,$(1)).odb$(if $(filter $(1),$(HANDOFF_L_SHAPED)),+$(call handoff_source,$(1)).def) \
     netlist:$(HANDOFF)/$(1)/$(1).v:$(call handoff_source,$(1)).odb \
     $(foreach corner,ss tt ff,liberty_$(corner):$(HANDOFF)/$(1)/$(1)_$(corner).lib:$(call handoff_source,$(1)).odb+$(call handoff_source,$(1)).spef) \
     $(foreach corner,ss tt ff,spef_$(corner):$(HANDOFF)/$(1)/$(1)_$(corner).spef:$(call handoff_source,$(1)).spef) \
@@ -25,7 +28,8 @@ handoff_files = $(foreach view,$(call handoff_views,$(1)),$(word 2,$(subst :, ,$
 # from build/top_views as well.
 handoff_inputs = $(addprefix $(call handoff_source,$(1)).,odb spef gds) flow/lib/views.tcl flow/lib/corners.tcl \
     flow/lib/constraints.tcl $(wildcard flow/$(1)/setup.tcl flow/$(1)/scan.tcl) $(wildcard constraints/$(1).*.sdc) \
-    $(B)/release/macros.tcl tools/tools.mk $(if $(filter stevia_cls,$(1)),$(TOP_VIEW_FILES))
+    $(B)/release/macros.tcl tools/tools.mk $(if $(filter stevia_cls,$(1)),$(TOP_VIEW_FILES)) \
+    $(if $(filter $(1),$(HANDOFF_L_SHAPED)),$(call handoff_source,$(1)).def scripts/abstract_l_shape.py)
 
 $(HANDOFF)/%/views.stamp: FORCE
 	@for file in $(call handoff_inputs,$*); do \
@@ -46,8 +50,13 @@ $(HANDOFF)/%/views.done: $(HANDOFF)/%/views.stamp
 	        || { tail -n 30 $(@D)/run/views_$$corner.log; exit 1; }; \
 	done
 	@grep -h "^views:" $(@D)/run/views_*.log
-# The SDC written with the timing views has no driving cells and only the
-# function mode, so the modes' own files go out in its place.
+
+# The top's abstract obstructs its whole bounding box, notch included, so
+# its obstructions are cut to the L. The SDC written with the timing views
+# has no driving cells and only the function mode, so the modes' own files
+# go out in its place.
+	$(if $(filter $*,$(HANDOFF_L_SHAPED)),python3 scripts/abstract_l_shape.py $(@D)/run/views/$*.lef.new \
+	    $(call handoff_source,$*).def $(@D)/run/views/$*.lef.cut && mv $(@D)/run/views/$*.lef.cut $(@D)/run/views/$*.lef.new)
 	rm $(@D)/run/views/$*.sdc.new
 	@for file in $(@D)/run/views/*.new; do mv $$file $(@D)/$$(basename $$file); done
 # one extraction, copied under each corner's name
