@@ -6,6 +6,7 @@
 HANDOFF := $(B)/handoff
 HANDOFF_STAGE ?= 7_eco
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
 HANDOFF_LEVELS := cls_partition stevia_cls
 
 # The top's die is an L, and its abstract is cut to it.
@@ -21,21 +22,28 @@ handoff_views = \
     netlist:$(HANDOFF)/$(1)/$(1).v:$(call handoff_source,$(1)).odb \
     $(foreach corner,ss tt ff,liberty_$(corner):$(HANDOFF)/$(1)/$(1)_$(corner).lib:$(call handoff_source,$(1)).odb+$(call handoff_source,$(1)).spef) \
     $(foreach corner,ss tt ff,spef_$(corner):$(HANDOFF)/$(1)/$(1)_$(corner).spef:$(call handoff_source,$(1)).spef) \
-    $(foreach mode,func shift ports,sdc_$(mode):$(HANDOFF)/$(1)/constraints/$(1).$(mode).sdc:constraints/$(1).$(mode).sdc)
+    $(foreach mode,func shift ports,sdc_$(mode):$(HANDOFF)/$(1)/constraints/$(1).$(mode).sdc:constraints/$(1).$(mode).sdc) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss tt ff,resolved_sdc_$(mode)_$(corner):$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc:$(call handoff_source,$(1)).odb+$(call handoff_source,$(1)).spef+constraints/$(1).$(mode).sdc))
 handoff_files = $(foreach view,$(call handoff_views,$(1)),$(word 2,$(subst :, ,$(view))))
 
-# What the views session reads. The top's setup reads the partition's views
-# from build/top_views as well.
-handoff_inputs = $(addprefix $(call handoff_source,$(1)).,odb spef gds) flow/lib/views.tcl flow/lib/corners.tcl \
-    flow/lib/constraints.tcl $(wildcard flow/$(1)/setup.tcl flow/$(1)/scan.tcl) $(wildcard constraints/$(1).*.sdc) \
-    $(B)/release/macros.tcl tools/tools.mk $(if $(filter stevia_cls,$(1)),$(TOP_VIEW_FILES)) \
+# What the views and constraints sessions read. The top's setup reads the
+# partition's views from build/top_views as well.
+handoff_inputs = $(addprefix $(call handoff_source,$(1)).,odb spef gds) flow/lib/views.tcl scripts/handoff_sdc.tcl \
+    flow/lib/corners.tcl flow/lib/constraints.tcl $(wildcard flow/$(1)/setup.tcl flow/$(1)/scan.tcl) \
+    $(wildcard constraints/$(1).*.sdc) /opt/signoff/sdc.tcl $(B)/release/macros.tcl tools/tools.mk \
+    $(if $(filter stevia_cls,$(1)),$(TOP_VIEW_FILES)) \
     $(if $(filter $(1),$(HANDOFF_L_SHAPED)),$(call handoff_source,$(1)).def scripts/abstract_l_shape.py)
+
+# A resolved budget without its reference pin would count from the clock's
+# edge at the port instead of from the tree.
+sdc_budget_check = awk '/^set_(input|output)_delay /{ budgets++; if (!/ -reference_pin /) bare++ } \
+    END { print budgets+0 " budgets, " bare+0 " without a reference pin"; exit !(budgets && !bare) }'
 
 $(HANDOFF)/%/views.stamp: FORCE
 	@for file in $(call handoff_inputs,$*); do \
 	    test -f $$file || { echo "handoff: no $$file; the $* flow's own make calls build it"; exit 1; }; \
 	done
-	@$(STAMP) $@ $(call handoff_inputs,$*) -w "$(call handoff_stage,$*) $(HANDOFF_CORNERS)"
+	@$(STAMP) $@ $(call handoff_inputs,$*) -w "$(call handoff_stage,$*) $(HANDOFF_CORNERS) $(HANDOFF_MODES)"
 
 # The views script reads the stage from FLOW_OUT and writes beside it, so it
 # runs in a folder of links to the stage and never writes into the level's
@@ -51,14 +59,26 @@ $(HANDOFF)/%/views.done: $(HANDOFF)/%/views.stamp
 	done
 	@grep -h "^views:" $(@D)/run/views_*.log
 
+# resolved constraints, one mode and corner a session
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    FLOW_BLOCK=$* FLOW_OUT=$(@D)/run FLOW_STAGE=$(call handoff_stage,$*) FLOW_CORNERS=$$corner FLOW_MODE=$$mode \
+	        $(PNR) scripts/handoff_sdc.tcl > $(@D)/run/sdc_$${mode}_$$corner.log 2>&1 \
+	        || { tail -n 30 $(@D)/run/sdc_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@for file in $(@D)/run/resolved/*.sdc.new; do \
+	    summary=$$($(sdc_budget_check) $$file) || { echo "handoff: $$file: $$summary"; exit 1; }; \
+	    echo "handoff: $$(basename $$file .sdc.new), $$summary, against" \
+	        $$(grep -o -- '-reference_pin \[get_pins {[^}]*}\]' $$file | sort -u | sed 's/.*{\(.*\)}.*/\1/'); \
+	done
+
 # The top's abstract obstructs its whole bounding box, notch included, so
 # its obstructions are cut to the L. The SDC written with the timing views
-# has no driving cells and only the function mode, so the modes' own files
-# go out in its place.
+# has no driving cells and only the function mode, so the resolved and the
+# modes' own files go out in its place.
 	$(if $(filter $*,$(HANDOFF_L_SHAPED)),python3 scripts/abstract_l_shape.py $(@D)/run/views/$*.lef.new \
 	    $(call handoff_source,$*).def $(@D)/run/views/$*.lef.cut && mv $(@D)/run/views/$*.lef.cut $(@D)/run/views/$*.lef.new)
 	rm $(@D)/run/views/$*.sdc.new
-	@for file in $(@D)/run/views/*.new; do mv $$file $(@D)/$$(basename $$file); done
+	@for file in $(@D)/run/views/*.new $(@D)/run/resolved/*.new; do mv $$file $(@D)/$$(basename $$file); done
 # one extraction, copied under each corner's name
 	cp $(call handoff_source,$*).gds $(@D)/$*.gds.new
 	@for corner in ss tt ff; do cp $(call handoff_source,$*).spef $(@D)/$*_$$corner.spef.new; done
