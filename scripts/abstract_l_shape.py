@@ -15,8 +15,8 @@ def fail(message):
     sys.exit(f"abstract_l_shape: {message}")
 
 
-def number(text):
-    return format(text.normalize(), "f")
+def number(value):
+    return format(value.normalize(), "f")
 
 
 # die polygon
@@ -183,13 +183,16 @@ def main():
     parser.add_argument("output", help="LEF to write")
     arguments = parser.parse_args()
 
-    points = read_die(arguments.layout)
-    width = max(x for x, y in points)
-    height = max(y for x, y in points)
-    die_bands = bands(points)
-    lines, cut, pin_shapes = cut_abstract(arguments.abstract, die_bands, width, height)
-    with open(arguments.output, "w") as output:
-        output.writelines(lines)
+    try:
+        points = read_die(arguments.layout)
+        width = max(x for x, y in points)
+        height = max(y for x, y in points)
+        die_bands = bands(points)
+        lines, cut, pin_shapes = cut_abstract(arguments.abstract, die_bands, width, height)
+        with open(arguments.output, "w") as output:
+            output.writelines(lines)
+    except OSError as error:
+        fail(error)
 
     outline = " ".join(f"({number(x)}, {number(y)})" for x, y in points)
     print(f"abstract_l_shape: {cut} obstructions cut to the die {outline}, {pin_shapes} pin shapes clear of the notch")
