@@ -11,7 +11,8 @@ against the partitions' registers, so their insertion is the pins' arrival
 plus a partition's own latency.
 
 We made three attempts, each judged after the clock tree with placement
-parasitics (``make top-clock``), on the RTL without the move flag. The
+parasitics (``make top-clock``), on the RTL without the move flag, and
+then routed the result. The
 table gives the mean insertion over the top's registers, their spread, the
 port registers' widest offset from the mean at either corner (the window
 is 30 ps), the
@@ -26,6 +27,8 @@ before: west pin, stock tree        551.4 / 361.2    18.4 / 17.3     9.9        
 1: the same, tree cells x8 and up   389.5 / 259.3    16.4 / 22.8     7.7           156 to 173   +43.6 +5.9
 2: scripted trunk                   357.8 / 238.0    15.1 / 11.4     7.6           151 to 164   +50.6 +5.0
 3: partitions' own tree shortened   316.3 / 211.2    10.1 / 10.7     7.6           155 to 170   +42.1 +6.3
+3: the top's tree up to x24         307.0 / 204.8    7.2 / 19.6      9.5           142 to 157   +54.8 +5.1
+routed, after the ECO               293.9 / 197.7    21.4 / 30.0     5.1           152 to 186   +27.1 +7.8
 =================================== ================ =============== ============= ============ ===== =====
 
 Attempt 1: the clock pin
@@ -97,13 +100,22 @@ view's clock latency at SS / FF     206.4 / 128.2 170.3 / 114.1
 The partition's outline and pins are unchanged. The SLVT share rose by the
 tree's 170 cells.
 
+The top's tree itself had an x8 buffer at its first split, driving 26 fF
+at 50 ps, so its cells now run up to x24. The top's registers then came
+57 ps ahead of the partitions' and took two delay buffers at their root,
+which also freed the port's net for the trunk. The last row is the routed
+layout after the ECO, read by ``make top-clock-report`` with the flow's own
+extraction: 293.9 ps at SS, within the 300 ps target. Sign-off's own figure
+is in the record of the closing runs.
+
 What limits the figure
 ----------------------
 
-At 316 ps the target is still missed by 16 ps after the clock stage. The
-partitions' registers come about 159 ps behind their pins and the pins
-about 160 ps behind ``clk``, through four trunk stages of 22 to 35 ps and
-the wire between them. The top's own tree needs about 310 ps to reach its
-3,438 registers, which lie in the top region at the west end and beside
-the last partition at the east end, 600 um apart. Neither side can come
-earlier alone, because the two are balanced against each other.
+The partitions' registers come about 159 ps behind their pins and the pins
+150 to 185 ps behind ``clk``, through four trunk stages and the wire
+between them. The routed pins lie 33 ps apart, because the taps were sized
+on placement estimates and the branch wires came out unequal. The top's own
+tree needs about 280 ps to reach its 3,438 registers, which lie in the top
+region at the west end and beside the last partition at the east end,
+600 um apart. The two are balanced against each other, so neither can come
+earlier alone.
