@@ -10,18 +10,23 @@ DRC is the router's own count after fill. Area is the flow's design area
 with the eight macros (5,711 um2 of it), and utilization is over the core
 of 12,904 um2.
 
-=== ===================== ================ === =============== ======== === ============== ==============================
+=== ===================== ================ === =============== ======== === ============== ========================================================
 run stage reached         setup flow / s-o TNS hold flow / s-o overflow DRC area, util     record
-=== ===================== ================ === =============== ======== === ============== ==============================
+=== ===================== ================ === =============== ======== === ============== ========================================================
 r01 global route          +21.4 (1) / --   0   9.7 / --        176      --  7,133 um2, 55% `r01 <r01_macro_pins.rst>`_
 r02 detailed route        +21.0 (1) / --   0   8.9 / --        --       4   7,147 um2, 55% `r01 <r01_macro_pins.rst>`_
 r03 GDS, sign-off stopped +2.4 / +15.4     0   9.8 / 6.9       --       0   7,109 um2, 55% `r02 <r02_first_signoff.rst>`_
 r04 whole sign-off, FAIL  +2.4 / +15.4     0   9.8 / 6.9       --       0   7,109 um2, 55% `r02 <r02_first_signoff.rst>`_
 r05 ECO trial, not taken  +18.1 / --       0   10.1 / --       --       0   7,138 um2, 55% `r03 <r03_grid_and_scan.rst>`_
 r06 whole sign-off, PASS  +18.1 / +15.7    0   8.2 / 10.3      92       0   7,126 um2, 55% `r03 <r03_grid_and_scan.rst>`_
-=== ===================== ================ === =============== ======== === ============== ==============================
+r07 whole sign-off, PASS  +14.2 / +30.1    0   8.9 / 8.5       71       0   7,070 um2, 55% `r04 <r04_top_insertion.rst>`_, `r05 <r05_partition_hold.rst>`_
+=== ===================== ================ === =============== ======== === ============== ========================================================
 
 (1) After repair on the global routes, from the router's estimate.
+
+r07 is the RTL without the move flag (commit 0e290af), the SLVT clock tree
+with its pin buffer and the chain hold budget split at the pins (commits
+1449306 and b9d6138). Its whole sign-off ran at 04:05 on commit b9d6138.
 
 Sign-off's own figures of the last whole run are in ``runs/signoff.csv``,
 which ``signoff run --record`` writes.
