@@ -22,9 +22,20 @@ t04 GDS, routed views of 23:24       +119.4 / +124.2  3.5 / +1.3      470       
 t05 ECO of t04, whole sign-off FAIL  +119.4 / --      6.4 / --        470       4        0   109,640 um2, 46%
 t06 ECO, new scan order, whole FAIL  +51.2 / +62.6    9.7 / +9.2      486       4        0   109,688 um2, 46%
 t07 grid cut pitch, port buffer      +30.3 / +40.1    7.5 / +7.4      488       4        0   109,917 um2, 46%
+t08 whole sign-off of t07, stopped  +30.3 / --       7.5 / --        488       4        0   109,917 um2, 46%
+t09 GDS, notch pin, scripted trunk  +27.1 / (2)      7.8 / (2)       294       17       0   110,018 um2, 46%
 === ================================ ================ =============== ========= ======== === ================
 
 (1) After the clock tree, from placed wires; t01 stopped at detailed route.
+(2) In the record of the closing runs.
+
+t08 was stopped after 38 minutes. The move flag was taken out of the RTL
+while it ran (commit 0e290af), so the bench no longer built against t07's
+netlist and gatesim, power and ir stopped on ``Pin not found: 'dn_flag'``.
+Lock, size, structure, design, equiv, bench, rtl, coverage, mutants, lvs,
+crossings and placement had passed. t09 is the layout of the insertion
+delay record (``r04_top_insertion.rst``): the clock pin at the notch, the
+scripted trunk and the partition's shorter tree.
 
 Clock tree
 ----------
