@@ -106,7 +106,7 @@ handoff: $(HANDOFF)/MANIFEST.txt
 .PHONY: pin-map macro-map
 pin-map:
 	@mkdir -p $(HANDOFF)
-	python3 scripts/pin_map.py $(call handoff_source,stevia_cls).def --pending clk > $(HANDOFF)/pin_map.rst
+	python3 scripts/pin_map.py $(call handoff_source,stevia_cls).def > $(HANDOFF)/pin_map.rst
 	@cat $(HANDOFF)/pin_map.rst
 
 macro-map:
