@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers who had no part in
-it, working concrete cases through it. Each finding that held changed the
-plan, and each names the test or run that covers it. A second reading of the
-plan added cases S1 to S4.
+The plan was read against the requirements by working concrete cases
+through it. Each finding that held changed the plan, and each names the
+test or run that covers it. A second reading of the plan added cases S1 to
+S4.
 
 .. list-table::
    :header-rows: 1
