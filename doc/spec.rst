@@ -147,6 +147,15 @@ signed off at SS (0.63 V, 100 C) and hold at FF, with 5% on-chip variation on
 cells and nets, early and late. The macros have a typical view only, so they
 carry 10%.
 
+``clk`` enters on the notch's south-facing edge at the inner corner, which
+lies over the middle of the middle channel. A scripted trunk runs from there
+down to the channel and along it, west and east, to one tap at each column
+of partition pins, and the top's own registers get a tree of their own from
+the pin. The two are balanced against each other, so a partition's
+registers and the top's see the same mean arrival. From the west edge the
+farthest partition pin was 700 um away, and from the inner corner it is
+about 400 um.
+
 Stage budgets at SS
 ~~~~~~~~~~~~~~~~~~~
 
@@ -260,7 +269,8 @@ corner
 The north row is mirrored, so both rows face each other across the middle
 channel with their ``up_*`` and ``dn_*`` pins. The chain zigzags across that
 channel from P0 to P4, wraps the inner corner from P4 to P5 and runs east
-along the long arm. Requests enter on the west edge into the top region.
+along the long arm. Requests enter on the west edge into the top region, and ``clk`` at the
+inner corner.
 Result formatting sits in the band between P7 and the notch, and ``res_*``
 leaves on the notch's south-facing edge. The band above the north row is
 89.6 um high, which the outline's 2:1 proportions force once the partition is
