@@ -20,11 +20,14 @@ proc straps {net_name} {
     return $boxes
 }
 
-proc on_strap {boxes x y} {
+# centres of the straps that run under a pad from left to right at y
+proc straps_under {boxes left right y} {
+    set centres {}
     foreach box $boxes {
-        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return 1 }
+        if {[$box xMax] < $left || [$box xMin] > $right || $y < [$box yMin] || $y > [$box yMax]} continue
+        lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
     }
-    return 0
+    return [lsort -integer -unique $centres]
 }
 
 # Ray casting against the die's outline, which is an L. A point on the
@@ -44,7 +47,7 @@ proc inside_die {x y} {
 set outline [[$block getDieAreaPolygon] getPoints]
 
 # A bump sits on each net's own 40 um grid, VSS half a pitch off VDD, and
-# feeds its strap at points 4 um apart along the 16 um pad.
+# feeds each strap under its 16 um pad at points 4 um apart.
 set pitch [expr {round($bump_pitch * $dbu)}]
 set half [expr {$pitch / 2}]
 set pad_half [expr {round($bump_pad * $dbu / 2)}]
@@ -63,8 +66,8 @@ foreach net {VDD VSS} first [list $half $pitch] {
             if {![inside_die $left $bottom] || ![inside_die $right $top] || ![inside_die $left $top] || ![inside_die $right $bottom]} continue
             set fed 0
             for {set along [expr {$y - $pad_half}]} {$along <= $y + $pad_half} {incr along $step} {
-                if {[on_strap $boxes $x $along]} {
-                    lappend points [format {["M9", %.3f, %.3f]} [expr {$x / double($dbu)}] [expr {$along / double($dbu)}]]
+                foreach centre [straps_under $boxes $left $right $along] {
+                    lappend points [format {["M9", %.3f, %.3f]} [expr {$centre / double($dbu)}] [expr {$along / double($dbu)}]]
                     set fed 1
                 }
             }

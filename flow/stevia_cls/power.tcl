@@ -6,9 +6,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2 along the rows, M7 straps across them and over the
-# partitions, M8 straps across those, and M9 straps under the bump columns.
-# The M9 straps of VDD run under the bumps at x = 20, 60, ... um and those of
-# VSS half a pitch east. Strap offsets count from the core's corner.
+# partitions, M8 straps across those, and M9 straps across the M8 straps.
+# The bumps of VDD sit at x = 20, 60, ... um and those of VSS half a pitch
+# east, each over two M9 straps of its supply. Strap offsets count from the
+# core's corner.
 set core_box [[ord::get_db_block] getCoreArea]
 set core_x [expr {[$core_box xMin] / double($dbu)}]
 set core_y [expr {[$core_box yMin] / double($dbu)}]
@@ -18,10 +19,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width $upper_strap_width -spacing [expr {$upper_strap_pitch / 2 - $upper_strap_width}] \
     -pitch $upper_strap_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {$half_pitch / 2 - $strap_width}] \
-    -pitch $half_pitch -offset [expr {$half_pitch - $core_y}]
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$half_pitch - $strap_width}] \
-    -pitch $bump_pitch -offset [expr {$half_pitch - $core_x}]
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_gap -pitch [expr {2 * ($strap_width + $strap_gap)}] -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$m9_pitch / 2 - $strap_width}] -pitch $m9_pitch \
+    -offset [expr {$half_pitch - $m9_pitch / 4 - $core_x}]
 add_pdn_connect -grid core -layers {M1 M2}
 # The rails reach the M7 straps through stacks whose V6 arrays break the
 # deck's 45 nm spacing at the default cut pitch.

@@ -34,12 +34,20 @@ set port_group 16
 
 # power grid
 # The bumps sit on a 40 um grid for each supply, VSS half a pitch off VDD in
-# both directions, so an M9 strap runs under every bump column.
+# both directions. Each partition draws 87 mA (61.4 mW, most of it in its
+# macros), about 4.6 W/mm2, which single 1.6 um straps on M8 and M9 and
+# 0.544 um M7 straps every 10.8 um dropped by 6%. The deck allows M8 and M9
+# 2 um wide at most. M8 and M9 alternate 2 um straps of the two supplies,
+# 1 um apart on M8 and 3 um apart on M9, so that a bump's 16 um pad covers
+# two M9 straps of its supply and no point lies more than 5 um from one.
+# M7 has a strap of each supply every 5.4 um at its widest, 0.64 um.
 set bump_pitch 40.0
 set bump_pad 16.0
-set strap_width 1.6
-set upper_strap_width 0.544
-set upper_strap_pitch 10.8
+set strap_width 2.0
+set strap_gap 1.0
+set m9_pitch 10.0
+set upper_strap_width 0.64
+set upper_strap_pitch 5.4
 
 # The kit gives M8 and M9 no resistance, which stops the grid analysis. These
 # are the values of its extraction rules.
