@@ -223,7 +223,23 @@ proc clock_tree_finish {} {
             lappend best [list [expr {abs([balance_gap])}] $master]
         }
         $delay swapMaster [[ord::get_db] findMaster [lindex [lsort -real -index 0 $best] 0 1]]
-        puts "clock: $count delay buffers ahead of [expr {$gap < 0 ? {the top's tree} : {the trunk}}]"
+
+        # A chain that overshoots by more than the gap it closes comes out.
+        if {abs([balance_gap]) > abs($gap)} {
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $port_net
+            }
+            foreach inst [lrange $trunk [expr {[llength $trunk] - $count}] end] {
+                set output [[$inst findITerm Y] getNet]
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output
+            }
+            set trunk [lrange $trunk 0 end-$count]
+            puts [format "clock: no delay buffers, since %d overshot the gap of %+.1f ps" $count $gap]
+        } else {
+            puts "clock: $count delay buffers ahead of [expr {$gap < 0 ? {the top's tree} : {the trunk}}]"
+        }
     }
     estimate_parasitics -placement
     set arrivals [partition_pin_arrivals]
