@@ -17,8 +17,15 @@ set half_pitch [expr {$bump_pitch / 2}]
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M7 -width $upper_strap_width -spacing [expr {$upper_strap_pitch / 2 - $upper_strap_width}] \
-    -pitch $upper_strap_pitch -offset 1.0
+# M7 straps come in pairs of the two supplies, a whole number of pairs to a
+# column of partitions, with a pair on each partition's centre line. Sign-off's
+# drop analysis draws a partition's current there, on its 0.29 um M6 straps,
+# and the nearest M7 strap had been up to 3 um away.
+set columns_x [lsort -integer -unique [lmap name $chain { [[$block findInst $name] getBBox] xMin }]]
+set pair_pitch [expr {([lindex $columns_x 1] - [lindex $columns_x 0]) / double($dbu) / $m7_pairs_per_column}]
+set centre_x [expr {([lindex $columns_x 0] + $partition_width / 2.0) / $dbu}]
+set pair_offset [expr {fmod($centre_x - $m7_pair_gap / 2 - $upper_strap_width / 2 - $core_x, $pair_pitch)}]
+add_pdn_stripe -grid core -layer M7 -width $upper_strap_width -spacing $m7_pair_gap -pitch $pair_pitch -offset $pair_offset
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_gap -pitch [expr {2 * ($strap_width + $strap_gap)}] -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$m9_pitch / 2 - $strap_width}] -pitch $m9_pitch \
     -offset [expr {$half_pitch - $m9_pitch / 4 - $core_x}]
@@ -35,5 +42,6 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
 
 pdngen

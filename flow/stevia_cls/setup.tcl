@@ -40,14 +40,16 @@ set port_group 16
 # 2 um wide at most. M8 and M9 alternate 2 um straps of the two supplies,
 # 1 um apart on M8 and 3 um apart on M9, so that a bump's 16 um pad covers
 # two M9 straps of its supply and no point lies more than 5 um from one.
-# M7 has a strap of each supply every 5.4 um at its widest, 0.64 um.
+# M7 straps of 0.64 um, its widest, come in pairs of the two supplies, 22
+# pairs to a column of partitions (5.32 um).
 set bump_pitch 40.0
 set bump_pad 16.0
 set strap_width 2.0
 set strap_gap 1.0
 set m9_pitch 10.0
 set upper_strap_width 0.64
-set upper_strap_pitch 5.4
+set m7_pairs_per_column 22
+set m7_pair_gap 0.72
 
 # The kit gives M8 and M9 no resistance, which stops the grid analysis. These
 # are the values of its extraction rules.
