@@ -296,6 +296,16 @@ with the current density and the square of the pitch, so 40 um at 2.4 W/mm2
 gives about 1.2%, inside the top's 1.5%. Sign-off is given these bump
 positions as the top's power sources.
 
+The partition's own run came to 61.4 mW, 56 mW of it in the macros, so the
+block draws about 0.5 A and a partition 87 mA over 13,400 um2, about
+4.6 W/mm2. The deck allows M8 and M9 straps 2 um wide at most. The top's
+M8 and M9 therefore alternate 2 um straps of the two supplies, 1 um apart on
+M8 and 3 um apart on M9, so that each pad covers two M9 straps of its
+supply. M7 straps of 0.64 um come in pairs of the two supplies, 22 pairs to
+a column of partitions, with a pair on each partition's centre line, where
+sign-off's analysis draws a partition's current from its M6 straps (run
+record "Top power grid for the partitions' current").
+
 SLVT cells stay under 25% of the cells at each level.
 
 RTL freeze
