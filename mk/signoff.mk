@@ -16,6 +16,7 @@ signoff-top: signoff-partition top-gds
 
 # targets that the sign-off command does not measure
 own-checks: gds top-gds
-	$(MAKE) check-floorplan check-withdrawn test-checks test-place-checks test-late-checks
+	$(MAKE) check-floorplan test-checks test-place-checks test-late-checks
 	$(MAKE) top-check top-test-checks top-clock-report top-flat-timing
 	$(MAKE) scan-shift scan-test-checks xcheck xcheck-test-checks plan-compare
+	$(MAKE) check-withdrawn

@@ -14,3 +14,18 @@ cls_partition,setup_slack_ns,0.030138
 cls_partition,synth_cells,7004
 cls_partition,timed_endpoints,10258
 cls_partition,wire_length_um,133106
+stevia_cls,bench_latency_cycles,48
+stevia_cls,bench_lookups_per_kcycle,1000
+stevia_cls,bench_split_lookups_per_kcycle,867
+stevia_cls,cell_area_um2,2522.94
+stevia_cls,core_area_um2,239642
+stevia_cls,die_area_um2,244152
+stevia_cls,excepted_endpoints,0
+stevia_cls,exceptions,2
+stevia_cls,hold_slack_ns,0.007256
+stevia_cls,period_ns,0.943
+stevia_cls,power_mw,497.229
+stevia_cls,setup_slack_ns,0.045953
+stevia_cls,synth_cells,7973
+stevia_cls,timed_endpoints,17114
+stevia_cls,wire_length_um,283745

@@ -1,0 +1,42 @@
+Release run of commit e58ee6b
+=============================
+
+``make -k THREADS=8 SIGNOFF_JOBS=12 signoff SIGNOFF_ARGS=--record`` ran in a
+fresh clone of commit e58ee6b with an empty build folder, from 06:19 to
+08:18 on 2026-12-24 (119 minutes). It built both levels from RTL to GDS and
+ran a whole sign-off of each, partition first::
+
+    SIGNOFF PASS cls_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS stevia_cls: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  ir           2 of 2 items passed, 5139 s
+    PASS  drc          3 of 3 items passed, 2920 s
+
+``runs/signoff.csv`` is that run's record. A first try of the same command
+with ``--release --record`` stopped at once, since sign-off refuses to record
+in a release run (``CI and releases compare figures with the record``).
+
+========================== ============== ==============
+figure                     cls_partition  stevia_cls
+========================== ============== ==============
+setup at SS                +30.1 ps       +46.0 ps
+hold at FF                 +8.5 ps        +7.3 ps
+static IR drop             0.37%          1.30%
+power                      61.4 mW        497 mW
+clock latency at SS        179.0 ps       311.6 ps
+clock skew                 18.6 ps        19.9 ps
+port skew                  6.2 ps         9.0 ps
+synthesized cells          7,004          7,973 (63,963 in all)
+DRC markers                0              0
+========================== ============== ==============
+
+The own checks stopped at ``check-withdrawn``, which ran first and found
+none of the scan, four-state and flat-timing netlists that it reads, since
+those checks had not run yet. ``make signoff`` now runs it last. The other
+own checks were started again on the same build after the run:
+``top-check`` and ``top-test-checks`` passed, and ``top-clock-report``
+failed on its insertion target, 303.8 ps at SS with the flow's extraction.
+Flat timing, the scan flush, the four-state run, the 256x128 comparison and
+the withdrawn-macro check were still running at this commit, so their
+results on the release layout are not recorded here.
+
+``signoff run --release`` was not run at either level.
