@@ -29,6 +29,7 @@ before: west pin, stock tree        551.4 / 361.2    18.4 / 17.3     9.9        
 3: partitions' own tree shortened   316.3 / 211.2    10.1 / 10.7     7.6           155 to 170   +42.1 +6.3
 3: the top's tree up to x24         307.0 / 204.8    7.2 / 19.6      9.5           142 to 157   +54.8 +5.1
 routed, after the ECO               293.9 / 197.7    21.4 / 30.0     5.1           152 to 186   +27.1 +7.8
+release layout, new grid (e58ee6b)  303.8 / 215.4    11.6 / 15.2     --            159 to 182   +23.5 +7.2
 =================================== ================ =============== ============= ============ ===== =====
 
 Attempt 1: the clock pin
@@ -105,8 +106,9 @@ at 50 ps, so its cells now run up to x24. The top's registers then came
 57 ps ahead of the partitions' and took two delay buffers at their root,
 which also freed the port's net for the trunk. The last row is the routed
 layout after the ECO, read by ``make top-clock-report`` with the flow's own
-extraction: 293.9 ps at SS, within the 300 ps target. Sign-off's own figure
-is in the record of the closing runs.
+extraction: 293.9 ps at SS. The power grid of the release (record r06)
+changed the routing, and the release layout reads 303.8 ps from the flow
+and 311.6 ps from sign-off, so the target is missed.
 
 What limits the figure
 ----------------------

@@ -15,8 +15,7 @@ eight macros each, under the top `stevia_cls`.
 **Release 1.0 (commit e58ee6b): both levels give SIGNOFF PASS from whole runs of a clean checkout.** `cls_partition` passed 28 checks and
 `stevia_cls` 29 (7 and 5 not applicable, among them `record`, which the run itself wrote). One target of
 the specification stays open: the top's insertion delay (listed in `signoff/pending`). The separate
-`signoff run --release` of each level has not been run, since the release run ended too late in the
-session for it; the release is therefore marked on the `--record` runs.
+`signoff run --release` of each level has not been run; the release is marked on the `--record` runs.
 
 The figures below come from the release run of commit e58ee6b: `make
 signoff SIGNOFF_ARGS=--record` from a clean checkout with an
