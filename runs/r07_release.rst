@@ -32,11 +32,22 @@ DRC markers                0              0
 The own checks stopped at ``check-withdrawn``, which ran first and found
 none of the scan, four-state and flat-timing netlists that it reads, since
 those checks had not run yet. ``make signoff`` now runs it last. The other
-own checks were started again on the same build after the run:
-``top-check`` and ``top-test-checks`` passed, and ``top-clock-report``
-failed on its insertion target, 303.8 ps at SS with the flow's extraction.
-Flat timing, the scan flush, the four-state run, the 256x128 comparison and
-the withdrawn-macro check were still running at this commit, so their
-results on the release layout are not recorded here.
+own checks were run again on the same build after the run, and
+``check-withdrawn`` last:
+
+- ``check-withdrawn`` read 756 files, and none names ``fakeram_256x128``.
+- Flat timing: func SS setup +5.8 ps and hold +21.4 ps, func FF hold
+  +7.2 ps; shift SS +6,256.5 / +21.7 ps and shift FF hold +7.2 ps. Between
+  registers alone the func SS setup is +23.3 ps.
+- ``xcheck``: no unknown output in 2,500 cycles after reset.
+- ``top-test-checks`` and ``plan-compare`` passed.
+- ``top-clock-report`` failed on its insertion target, 303.8 ps at SS with
+  the flow's extraction.
+- ``top-check`` failed with ``4 links between partitions, not 7``. The check
+  finds a link by the net from one partition's ``dn_valid`` to the next one's
+  ``up_valid``, and the chain-hold budget lets routing put buffers on some
+  of those nets, so the check's trace no longer sees them. This is a fault
+  of the check, not yet mended, and it is listed open.
+- Whether the scan flush passed was not read before this commit.
 
 ``signoff run --release`` was not run at either level.
