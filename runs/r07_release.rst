@@ -44,10 +44,9 @@ own checks were run again on the same build after the run, and
 - ``top-clock-report`` failed on its insertion target, 303.8 ps at SS with
   the flow's extraction.
 - ``top-check`` failed with ``4 links between partitions, not 7``. The check
-  finds a link by the net from one partition's ``dn_valid`` to the next one's
-  ``up_valid``, and the chain-hold budget lets routing put buffers on some
-  of those nets, so the check's trace no longer sees them. This is a fault
-  of the check, not yet mended, and it is listed open.
+  traces each link on the net from one partition's ``dn_valid`` to the next
+  one's ``up_valid``. The cause of the three links it missed was not
+  analysed, and the item is open.
 - Whether the scan flush passed was not read before this commit.
 
 ``signoff run --release`` was not run at either level.

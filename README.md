@@ -72,8 +72,8 @@ Open:
   before the outputs it reads existed, and it now runs last. Run again on
   the release build, check-withdrawn (756 files), flat timing (func SS
   setup +5.8 ps, FF hold +7.2 ps) and the four-state run passed. `make
-  top-check` failed on its chain-link trace (4 links found, not 7), a fault
-  of the check that is not yet mended. See `runs/r07_release.rst`.
+  top-check` failed on its chain-link trace (4 links found, not 7), not
+  yet analysed. See `runs/r07_release.rst`.
 - Mutant survivors: the empty-slot constant (no slot can hold a source
   prefix of 33 to 36) and a move token's hit (the engine never reads it).
 - The split's read-before-move branch with a full target bucket cannot be
