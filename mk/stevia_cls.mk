@@ -114,7 +114,8 @@ top-check: $(B)/stevia_cls/2_place.odb
 	@grep -h "^top_check:" $(B)/stevia_cls/check.log
 
 # The check must refuse a north partition that is not mirrored, a request pin
-# off the west edge and a placed slack below the limit, each for its reason.
+# off the west edge, a placed slack below the limit and a chain link cut
+# before u_partition_3, each for its reason.
 top-test-checks: $(B)/stevia_cls/3_clock.odb
 	@mkdir -p $(TOP_CASES)
 	sed 's/^\(    - u_partition_0 cls_partition + [A-Z]* ( [0-9]* [0-9]* )\) FS ;/\1 N ;/' $(B)/stevia_cls/2_place.def > $(TOP_CASES)/unmirrored.def
@@ -126,7 +127,10 @@ top-test-checks: $(B)/stevia_cls/3_clock.odb
 	grep -q "req_valid is not on the west edge" $(TOP_CASES)/pin_moved.log
 	! TOP_DEF=$(B)/stevia_cls/2_place.def TOP_WNS_REPORT=$(TOP_CASES)/slack.rpt $(TOP_CHECK) > $(TOP_CASES)/slack.log 2>&1
 	grep -q "worst setup slack -60.0 ps" $(TOP_CASES)/slack.log
-	@echo "top-test-checks: the top's check refused all three bad inputs"
+	sed 's/ ( u_partition_3 up_valid )//' $(B)/stevia_cls/2_place.def > $(TOP_CASES)/link_cut.def
+	! TOP_DEF=$(TOP_CASES)/link_cut.def TOP_WNS_REPORT=$(B)/stevia_cls/reports/place_wns.rpt $(TOP_CHECK) > $(TOP_CASES)/link_cut.log 2>&1
+	grep -q "6 links between partitions, not 7" $(TOP_CASES)/link_cut.log
+	@echo "top-test-checks: the top's check refused all four bad inputs"
 	FLOW_OUT=$(B)/stevia_cls TOP_PLANTED_DB=$(TOP_CASES)/skewed.odb $(PNR) scripts/top_plant_skew.tcl > $(TOP_CASES)/planted.log 2>&1
 	! FLOW_STAGE=3_clock TOP_CLOCK_DB=$(TOP_CASES)/skewed.odb $(TOP_CLOCK_REPORT) > $(TOP_CASES)/skewed.log 2>&1
 	grep -q "request .* ps from the mean" $(TOP_CASES)/skewed.log

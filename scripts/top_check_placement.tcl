@@ -89,13 +89,33 @@ proc iterm_centre {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+# Timing repair may put buffers on a link (a BUFx2 on each of the three
+# links that cross the middle channel), so the trace follows a net through
+# buffers and delay cells to the partition pins that it reaches.
+proc link_sinks {net partitions} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {$inst in $partitions} {
+            lappend sinks $iterm
+        } elseif {[regexp {^(BUFx|HB[0-9])} [[$inst getMaster] getName]]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend sinks {*}[link_sinks [$out getNet] $partitions]
+                }
+            }
+        }
+    }
+    return $sinks
+}
 set links 0
 set hops {0}
 foreach inst $partitions {
     set net [[$inst findITerm dn_valid] getNet]
     if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-        if {[$iterm getInst] in $partitions && [[$iterm getMTerm] getName] eq "up_valid"} {
+    foreach iterm [link_sinks $net $partitions] {
+        if {[[$iterm getMTerm] getName] eq "up_valid"} {
             lassign [iterm_centre [$inst findITerm dn_valid]] x1 y1
             lassign [iterm_centre $iterm] x2 y2
             set distance [microns [expr {abs($x1 - $x2) + abs($y1 - $y2)}]]
