@@ -212,7 +212,7 @@ check-withdrawn: $(B)/release/macros.tcl handoff
 
 # Each check must refuse its bad input under tests/cases.
 .PHONY: test-checks
-test-checks: $(B)/release/macros.tcl
+test-checks: $(B)/release/macros.tcl test-handoff-checks
 	! scripts/check_withdrawn.sh $(B)/release tests/cases/withdrawn_macro
 	! tclsh scripts/check_floorplan.tcl flow/$(PARTITION)/setup.tcl tests/cases/floorplan_bad/placed.def \
 	    tests/cases/floorplan_bad/synth.v > $(B)/release/floorplan_bad.log

@@ -113,3 +113,27 @@ macro-map:
 	@mkdir -p $(HANDOFF)
 	python3 scripts/macro_map.py $(call handoff_source,cls_partition).def > $(HANDOFF)/macro_map.rst
 	@cat $(HANDOFF)/macro_map.rst
+
+# The hand-off's own checks must refuse their bad inputs: the abstract cut a
+# pin in the notch and a SIZE that is not the die's box, the budget check a
+# budget without its reference pin and a file with no budget. The good
+# abstract must come out as two obstructions, the L's two halves.
+HANDOFF_CASES := tests/cases/handoff_bad
+.PHONY: test-handoff-checks
+test-handoff-checks:
+	@mkdir -p $(B)/handoff_cases
+	python3 scripts/abstract_l_shape.py $(HANDOFF_CASES)/good.lef $(HANDOFF_CASES)/l_die.def $(B)/handoff_cases/good.lef
+	grep -q "^ *RECT 0 0 100 50 ;" $(B)/handoff_cases/good.lef
+	grep -q "^ *RECT 0 50 50 100 ;" $(B)/handoff_cases/good.lef
+	! python3 scripts/abstract_l_shape.py $(HANDOFF_CASES)/pin_in_notch.lef $(HANDOFF_CASES)/l_die.def \
+	    $(B)/handoff_cases/pin_in_notch.lef 2> $(B)/handoff_cases/pin_in_notch.log
+	grep -q "pins with shapes in the notch (1): b" $(B)/handoff_cases/pin_in_notch.log
+	! python3 scripts/abstract_l_shape.py $(HANDOFF_CASES)/wrong_size.lef $(HANDOFF_CASES)/l_die.def \
+	    $(B)/handoff_cases/wrong_size.lef 2> $(B)/handoff_cases/wrong_size.log
+	grep -q "SIZE 100 BY 90 is not the die's bounding box" $(B)/handoff_cases/wrong_size.log
+	$(sdc_budget_check) $(HANDOFF_CASES)/good.sdc
+	! $(sdc_budget_check) $(HANDOFF_CASES)/bare.sdc > $(B)/handoff_cases/bare.log
+	grep -q "^2 budgets, 1 without a reference pin" $(B)/handoff_cases/bare.log
+	! $(sdc_budget_check) $(HANDOFF_CASES)/no_budget.sdc > $(B)/handoff_cases/no_budget.log
+	grep -q "^0 budgets" $(B)/handoff_cases/no_budget.log
+	@echo "test-handoff-checks: the abstract cut and the budget check refused all four bad inputs"
