@@ -121,7 +121,7 @@ module scan_shift_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       automatic int wrong = 0;
       for (int cycle = CHAIN_LENGTH[chain]; cycle < CHAIN_LENGTH[chain] + STREAM; cycle++) begin
-        logic want = expected(chain, cycle, CHAIN_LENGTH[chain]);
+        automatic logic want = expected(chain, cycle, CHAIN_LENGTH[chain]);
         if (seen[chain][cycle] !== want) begin
           if (wrong < SHOWN)
             $display("scan_shift: chain %0d cycle %0d: scan_out %b, expected %b", chain, cycle,
@@ -134,7 +134,7 @@ module scan_shift_tb;
                  polarity(CHAIN_INVERTS[chain]), CHAIN_LENGTH[chain]);
       end else begin
         bit inverted;
-        int delay = found_delay(chain, inverted);
+        automatic int delay = found_delay(chain, inverted);
         failed++;
         if (delay < 0)
           $display("scan_shift: chain %0d FAILED: %0d of %0d bits wrong, and the stream never comes back",
