@@ -121,3 +121,24 @@ tree needs about 280 ps to reach its 3,438 registers, which lie in the top
 region at the west end and beside the last partition at the east end,
 600 um apart. The two are balanced against each other, so neither can come
 earlier alone.
+
+Where the release layout stands
+-------------------------------
+
+The clock stage's log of the release layout (commit e58ee6b, placement
+parasitics, SS) gives the two sides before they were balanced:
+
+- The top's own tree, grown from the port, reached its registers at a mean
+  of 300.0 ps.
+- The trunk reached the partition pins at 151.8 to 166.9 ps after the taps
+  were sized, and the partition's SS view puts its registers 131.2 to
+  184.9 ps behind the pin, 158.0 ps on the mean. The partitions' registers
+  therefore sat at about 318 ps, 18.4 ps after the top's.
+- One delay buffer ahead of the top's tree closed the gap to -1.0 ps and
+  set the top's registers at 308.9 ps.
+
+Both sides are over the target on their own, so neither a tap nor the
+delay buffer can bring the mean under 300 ps by itself. Meeting it needs
+the partitions' registers about 20 ps earlier (their own tree or the
+trunk) and the top's own tree about 10 ps faster as well. This was read
+from the logs and not tried.
