@@ -24,6 +24,7 @@ t06 ECO, new scan order, whole FAIL  +51.2 / +62.6    9.7 / +9.2      486       
 t07 grid cut pitch, port buffer      +30.3 / +40.1    7.5 / +7.4      488       4        0   109,917 um2, 46%
 t08 whole sign-off of t07, stopped  +30.3 / --       7.5 / --        488       4        0   109,917 um2, 46%
 t09 GDS, notch pin, scripted trunk  +27.1 / (2)      7.8 / (2)       294       17       0   110,018 um2, 46%
+t10 release, top grid, whole PASS   +23.5 / +46.0    7.2 / +7.3      304       148      0   110,071 um2, 46%
 === ================================ ================ =============== ========= ======== === ================
 
 (1) After the clock tree, from placed wires; t01 stopped at detailed route.
@@ -36,6 +37,11 @@ Lock, size, structure, design, equiv, bench, rtl, coverage, mutants, lvs,
 crossings and placement had passed. t09 is the layout of the insertion
 delay record (``r04_top_insertion.rst``): the clock pin at the notch, the
 scripted trunk and the partition's shorter tree.
+t10 is the release layout of commit e58ee6b, with the top grid of record
+r06 (``r06_top_grid.rst``); its whole sign-off is record r07
+(``r07_release.rst``). Its global routing left 148 tracks over the adjusted
+capacity on 144 gcell edges, each with free tracks, and detailed routing
+ended with no violation.
 
 Clock tree
 ----------
@@ -156,12 +162,11 @@ port paths read worse there than at sign-off. On t03 that showed as -12.2
 ps on scan_in at FF, which sign-off read as -2.0 ps; paths between
 registers are therefore reported apart.
 
-Not checked
------------
+Open on the release layout
+--------------------------
 
-The specification's 300 ps insertion delay at SS is missed by about
-200 ps, and make top-clock-report fails on it. The top's power and IR drop
-leave out the partitions, because sign-off takes a partition's power from
-its own whole run, which was not there (IR passed at that estimate). DRC
-runs on a fifth of the die's 10 um windows (490 of 2,450). No whole run
-followed the t07 fixes.
+On t07 the specification's 300 ps insertion delay at SS was missed by about
+200 ps. On t10 it is missed by 3.8 ps by the flow and 11.6 ps by sign-off
+(record r04), and ``make top-clock-report`` fails on it. The flat timing
+table above is for t07; on t10 the same check gave func SS setup +5.8 ps
+(+23.3 ps between registers) and func FF hold +7.2 ps (record r07).
