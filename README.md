@@ -12,10 +12,10 @@ eight macros each, under the top `stevia_cls`.
 
 ![routed top](doc/images/stevia_cls_routed.png)
 
-**Release 1.0 (commit e58ee6b): both levels give SIGNOFF PASS from whole runs of a clean checkout.** `cls_partition` passed 28 checks and
-`stevia_cls` 29 (7 and 5 not applicable, among them `record`, which the run itself wrote). One target of
-the specification stays open: the top's insertion delay (listed in `signoff/pending`). The separate
-`signoff run --release` of each level has not been run; the release is marked on the `--record` runs.
+**Release 1.0 (commit e58ee6b): both levels give SIGNOFF PASS from whole runs of a clean checkout, and under the release bars.** `signoff run --release`
+passed at both levels on the same build (`cls_partition` 29 checks, `stevia_cls` 30, `record` included; `runs/r08_release_bars.rst`).
+One target of the specification stays open: the top's insertion delay (listed in `signoff/pending`, a target that
+the sign-off command does not judge). The top's DRC ran, as sign-off draws it, on a fifth of the die's 10 um windows.
 
 The figures below come from the release run of commit e58ee6b: `make
 signoff SIGNOFF_ARGS=--record` from a clean checkout with an
@@ -28,6 +28,7 @@ levels from RTL to GDS, ran sign-off on each, and ran the project's own checks. 
 | target | limit | partition | top | from |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | whole runs, commit e58ee6b |
+| release bars | SIGNOFF PASS with `--release` | PASS, 29 checks | PASS, 30 checks | `runs/r08_release_bars.rst` |
 | setup at SS, 943 ps, 5% OCV | at least 0 | +30.1 ps | +46.0 ps | sign-off slack |
 | hold at FF | at least 0 | +8.5 ps | +7.3 ps | sign-off slack |
 | static IR drop | 1.0% partition, 1.5% top | 0.37% | 1.30% (partitions' 61.4 mW each included) | sign-off ir |
@@ -48,11 +49,15 @@ levels from RTL to GDS, ran sign-off on each, and ran the project's own checks. 
 Every figure is from the release run of commit e58ee6b unless its row names
 another source. The top's insertion delay and its three attempts are in
 `runs/r04_top_insertion.rst`, the grid against the partitions' current in
-`runs/r06_top_grid.rst`, and the release run in `runs/r07_release.rst`.
+`runs/r06_top_grid.rst`, and the release run in `runs/r07_release.rst` and the release bars in
+`runs/r08_release_bars.rst`.
 
 ## Closed and open
 
-Closed: both levels' sign-off from a clean checkout in one `make signoff`;
+Closed: both levels' sign-off from a clean checkout in one `make signoff`,
+and `signoff run --release` at both levels; the own checks on the release
+build (top check, scan flush of every chain, four-state run, flat timing,
+256x128 comparison, withdrawn-macro check);
 the specification, interface, design review, integration notes and rebank
 note (`doc/`); the RTL of both levels (one change after the freeze, the
 dead move flag, commit 0e290af); the self-checking testbench with its
@@ -67,13 +72,11 @@ Open:
 
 - The top's insertion delay, 311.6 ps at SS by sign-off against 300 ps
   (487 ps before the three attempts). Slack, hold and the port window pass.
-- `signoff run --release` at both levels was not run.
-- The own checks of the release run stopped at `check-withdrawn`, which ran
-  before the outputs it reads existed, and it now runs last. Run again on
-  the release build, check-withdrawn (756 files), flat timing (func SS
-  setup +5.8 ps, FF hold +7.2 ps) and the four-state run passed. `make
-  top-check` failed on its chain-link trace (4 links found, not 7), not
-  yet analysed. See `runs/r07_release.rst`.
+  Before balancing, the top's own tree alone reached 300.0 ps and the
+  partitions' registers about 318 ps, so both must come earlier
+  (`runs/r04_top_insertion.rst`).
+- The top's DRC result covers the fifth of its 10 um windows that sign-off
+  drew (490 of 2,450), in both the release run and the release bars.
 - Mutant survivors: the empty-slot constant (no slot can hold a source
   prefix of 33 to 36) and a move token's hit (the engine never reads it).
 - The split's read-before-move branch with a full target bucket cannot be
@@ -92,7 +95,7 @@ outside the checkout.
 | `make place` | the partition from RTL to placement |
 | `make top-place` | the top from RTL to placement, with the partition's views |
 | `make check-floorplan`, `make top-check` | hold each level to its floorplan and scan targets |
-| `make signoff` | both levels from RTL to GDS, sign-off of each, and the own checks; `SIGNOFF_ARGS="--release --record"` for a release |
+| `make signoff` | both levels from RTL to GDS, sign-off of each, and the own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars (the two don't combine) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, under `build/handoff` |
 | `make check-withdrawn` | fail on any reference to `fakeram_256x128` in what sign-off and hand-off wrote |
 | `make plan-compare` | the workload on the built memory and on the 256x128 plan's, compared cycle by cycle |
