@@ -77,17 +77,18 @@ key       0xC5     119:104 tag (equal to the header's), 103:0 rule key
 A configuration packet is a header beat followed by a key beat. Lookup beats
 may stand between the two. The opcodes are:
 
-====== ======== ============================================================
-opcode name     action
-====== ======== ============================================================
-1      insert   add the rule
-2      delete   remove one copy of the rule (all 128 bits equal)
-3      sync     no change; the report carries the current version
-====== ======== ============================================================
+====== ========= ===========================================================
+opcode name      action
+====== ========= ===========================================================
+1      insert    add the rule
+2      delete    remove one copy of the rule (all 128 bits equal)
+3      sync      no change; the report carries the current version
+4      occupancy release 1.1: read one table's state and rule count
+====== ========= ===========================================================
 
 A beat with any other type code, a key beat with no header pending or with a
 different tag, a header that is followed by a second header, an opcode outside
-1 to 3, and an insert or delete whose prefix lengths are above 32 each give
+1 to 3 (1 to 4 from release 1.1), and an insert or delete whose prefix lengths are above 32 each give
 one report with status ``malformed``. For a header that is followed by a
 second header or by a key beat with another tag, the report carries the
 pending header's tag and the second beat is dropped too, unless it is a
@@ -146,6 +147,7 @@ code  name         meaning, and what bits 12:0 hold
 4     no_room      insert could not place the rule, which is not in the set; 0
 5     malformed    see Request beats; 0
 6     sync         nothing changed; 0
+7     occupancy    release 1.1: the queried table's state, see below
 ===== ============ ============================================================
 
 ===== =================================================================
@@ -155,6 +157,33 @@ bit   flag
 5     a table was disabled (its last rule was deleted or merged away)
 6     a merge was tried and its table stays enabled, for want of room
 ===== =================================================================
+
+Occupancy query (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds opcode 4, ``occupancy``, which reads how full one table is.
+It is a header beat and a key beat like every packet, and the key beat's key
+is ignored. Header rule bits 2:0 name the table; the other rule bits are
+ignored, and no prefix-length check applies. The report has status 7 with
+flags 6:4 zero, and bits 12:0 hold:
+
+===== =================================================================
+bits  field
+===== =================================================================
+12    the table is enabled
+11    the table is swept (all its slots cleared since it was last disabled)
+10:0  its rule count, 0 to 1,024; 0 for a disabled table
+===== =================================================================
+
+The count of a disabled table is 0 whatever the update engine's counter
+holds: the counters have no reset, so after a reset that left rules in a
+table, or for a table never enabled since power-up, the count is given
+through the enable bit. The query steps no version, and its report carries
+the current version, as a sync report does. It runs in packet order like any
+other packet, so its count includes every change of every earlier packet,
+the moves of a split or merge included, and none of a later packet's. It
+costs one launch slot, as a sync report does, so latency and throughput are
+those of release 1.0. Release 1.0 reports opcode 4 as ``malformed``.
 
 The version in a result is the one that the lookup or report saw at launch,
 so the handle names exactly one rule of the rule set that it saw.
