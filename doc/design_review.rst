@@ -109,3 +109,21 @@ S4.
      - A report token books its own launch slot, and a report has ``hit`` = 0
        with bit 8 of the priority field set, which no lookup produces.
      - bench ``reports``
+   * - E1
+     - After a reset that left rules in a table, an occupancy query still
+       reported the old count, because the engine's rule counters have no
+       reset (and a table never enabled since power-up gave X).
+     - high
+     - A disabled table reports count 0: the count is gated by the table's
+       enable bit, as the interface specification states.
+     - bench ``occupancy_reset_e1`` in RTL, and in sign-off's gate-level runs
+       of the synthesised and final netlists
+   * - E2
+     - The 1.0 flow's ECO stage unlocks every cell and repairs the whole
+       design, and writes the stage that the frozen check starts from, so
+       start cells could move or change size.
+     - medium
+     - The occupancy ECO has its own stage, 8_occupancy. Standing cells stay
+       locked through legalization, only the patch's nets change, and the
+       1.0 database stays the start.
+     - sign-off ``frozen`` and ``goals`` in the ECO's whole run

@@ -121,3 +121,14 @@ eco-test-checks: $(ECO_PATCH)/edits.tcl
 	    --patch $(ECO_CASES)/opcode5/synth/synth.v --synthesised $(ECO_SYNTH)/synth.v --out $(ECO_CASES)/opcode5.tcl > $(ECO_CASES)/opcode5.log 2>&1
 	grep -q "next state differs from the patched RTL's netlist" $(ECO_CASES)/opcode5.log
 	@echo "eco-test-checks: the patch's check refused the released netlist and a patch for opcode 5"
+
+# sign-off of release 1.1, the ECO's own configuration
+.PHONY: signoff-eco
+signoff-eco: $(ECO_OUT)/$(ECO_STAGE).gds
+	signoff run signoff/stevia_cls_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# picture of the patch among the standing cells, for the documents
+.PHONY: eco-picture
+eco-picture: $(ECO_OUT)/$(ECO_STAGE).odb
+	python3 scripts/eco_picture.py $(ECO_OUT)/$(ECO_STAGE).def doc/images/stevia_cls_occupancy_eco.png eco_occupancy_ \
+	    $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_VIEWS)/cls_partition.lef

@@ -51,6 +51,12 @@ step synth_top make top-synth
 step early_top signoff_step build/ci/early_top signoff/stevia_cls.toml \
     --early build/stevia_cls/synth.v --out build/signoff/ci_stevia_cls_early
 
+# release 1.1: the occupancy patch's sources, function and synthesis
+step eco_sources make eco-sources
+step function_eco signoff_step build/ci/function_eco signoff/stevia_cls_eco.toml \
+    --only lock,design,bench,coverage,mutants --out build/signoff/ci_stevia_cls_eco_function
+step synth_eco make eco-synth
+
 echo "ci: $passed passed, $failed failed"
 if [ $failed -ne 0 ]; then
     echo "ci: failed steps: ${failures[*]}"
