@@ -132,3 +132,15 @@ signoff-eco: $(ECO_OUT)/$(ECO_STAGE).gds
 eco-picture: $(ECO_OUT)/$(ECO_STAGE).odb
 	python3 scripts/eco_picture.py $(ECO_OUT)/$(ECO_STAGE).def doc/images/stevia_cls_occupancy_eco.png eco_occupancy_ \
 	    $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_VIEWS)/cls_partition.lef
+
+# release 1.1's hand-off: the top's views from the ECO's stage, beside
+# release 1.0's, and the withdrawn macro nowhere in them or in sign-off's
+ECO_HANDOFF := $(B)/handoff_1.1
+
+.PHONY: eco-handoff eco-check-withdrawn
+eco-handoff: $(ECO_OUT)/$(ECO_STAGE).gds
+	$(MAKE) handoff HANDOFF_STAGE=$(ECO_STAGE) HANDOFF=$(ECO_HANDOFF)
+
+eco-check-withdrawn: $(B)/release/macros.tcl
+	scripts/check_withdrawn.sh $(B)/release $(addprefix $(ECO_OUT)/$(ECO_STAGE).,def gds v spef) $(ECO_SYNTH)/synth.v \
+	    $(ECO_HANDOFF) $(B)/signoff/stevia_cls_eco
