@@ -29,3 +29,18 @@ stevia_cls,setup_slack_ns,0.045953
 stevia_cls,synth_cells,7973
 stevia_cls,timed_endpoints,17114
 stevia_cls,wire_length_um,283745
+stevia_cls_eco,bench_latency_cycles,48
+stevia_cls_eco,bench_lookups_per_kcycle,1000
+stevia_cls_eco,bench_split_lookups_per_kcycle,867
+stevia_cls_eco,cell_area_um2,2536.93
+stevia_cls_eco,core_area_um2,239642
+stevia_cls_eco,die_area_um2,244152
+stevia_cls_eco,excepted_endpoints,0
+stevia_cls_eco,exceptions,2
+stevia_cls_eco,hold_slack_ns,0.007256
+stevia_cls_eco,period_ns,0.943
+stevia_cls_eco,power_mw,497.231
+stevia_cls_eco,setup_slack_ns,0.025822
+stevia_cls_eco,synth_cells,8029
+stevia_cls_eco,timed_endpoints,17114
+stevia_cls_eco,wire_length_um,285406
