@@ -22,9 +22,10 @@ t04 GDS, routed views of 23:24       +119.4 / +124.2  3.5 / +1.3      470       
 t05 ECO of t04, whole sign-off FAIL  +119.4 / --      6.4 / --        470       4        0   109,640 um2, 46%
 t06 ECO, new scan order, whole FAIL  +51.2 / +62.6    9.7 / +9.2      486       4        0   109,688 um2, 46%
 t07 grid cut pitch, port buffer      +30.3 / +40.1    7.5 / +7.4      488       4        0   109,917 um2, 46%
-t08 whole sign-off of t07, stopped  +30.3 / --       7.5 / --        488       4        0   109,917 um2, 46%
-t09 GDS, notch pin, scripted trunk  +27.1 / (2)      7.8 / (2)       294       17       0   110,018 um2, 46%
-t10 release, top grid, whole PASS   +23.5 / +46.0    7.2 / +7.3      304       148      0   110,071 um2, 46%
+t08 whole sign-off of t07, stopped   +30.3 / --       7.5 / --        488       4        0   109,917 um2, 46%
+t09 GDS, notch pin, scripted trunk   +27.1 / (2)      7.8 / (2)       294       17       0   110,018 um2, 46%
+t10 release, top grid, whole PASS    +23.5 / +46.0    7.2 / +7.3      304       148      0   110,071 um2, 46%
+t11 release 1.1, occupancy ECO       +7.4 / +25.8     7.2 / +7.3      304       --       0   110,085 um2, 46%
 === ================================ ================ =============== ========= ======== === ================
 
 (1) After the clock tree, from placed wires; t01 stopped at detailed route.
@@ -37,11 +38,16 @@ Lock, size, structure, design, equiv, bench, rtl, coverage, mutants, lvs,
 crossings and placement had passed. t09 is the layout of the insertion
 delay record (``r04_top_insertion.rst``): the clock pin at the notch, the
 scripted trunk and the partition's shorter tree.
-t10 is the release layout of commit e58ee6b, with the top grid of record
+t10 is the release layout of commit  e58ee6b, with the top grid of record
 r06 (``r06_top_grid.rst``); its whole sign-off is record r07
 (``r07_release.rst``). Its global routing left 148 tracks over the adjusted
 capacity on 144 gcell edges, each with free tracks, and detailed routing
 ended with no violation.
+t11 is release 1.1, the occupancy ECO on t10's database in a stage of its
+own (``8_occupancy``, record ``r09_occupancy_eco.rst``). Its 124 new cells
+were placed with every standing cell locked and their nets routed
+incrementally, so global routing gave no new overflow figure; the binding
+setup path now runs through the patch.
 
 Clock tree
 ----------

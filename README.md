@@ -12,6 +12,13 @@ eight macros each, under the top `stevia_cls`.
 
 ![routed top](doc/images/stevia_cls_routed.png)
 
+**Release 1.1 (commit 418d97f): the occupancy query (opcode 4), as an ECO on release 1.0's routed top.** `signoff run
+signoff/stevia_cls_eco.toml --record` gave SIGNOFF PASS (30 checks) on the ECO's own stage `8_occupancy`, with
+`frozen` finding release 1.0's ports, placement, clock tree, pins and outline unchanged: 124 cells added, none moved,
+removed or resized (`runs/r09_occupancy_eco.rst`). The partition is release 1.0's, and its sign-off stands. The
+frozen RTL, bench and flow still build release 1.0; release 1.1 is the patches under `eco/occupancy`, applied to
+copies in the build folder, and the ECO's stage script.
+
 **Release 1.0 (commit e58ee6b): both levels give SIGNOFF PASS from whole runs of a clean checkout, and under the release bars.** `signoff run --release`
 passed at both levels on the same build (`cls_partition` 29 checks, `stevia_cls` 30, `record` included; `runs/r08_release_bars.rst`).
 One target of the specification stays open: the top's insertion delay (listed in `signoff/pending`, a target that
@@ -52,6 +59,23 @@ another source. The top's insertion delay and its three attempts are in
 `runs/r06_top_grid.rst`, and the release run in `runs/r07_release.rst` and the release bars in
 `runs/r08_release_bars.rst`.
 
+### Release 1.1
+
+Figures from the ECO's sign-off run on 2026-12-24 (17:09 to 18:38, record r09), at commit 418d97f of the patches
+and configuration.
+
+| target | limit | release 1.1 top | from |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 30 checks | `signoff/stevia_cls_eco.toml`, `--record` |
+| frozen against release 1.0's `7_eco` | ports, placement, clock tree, pins, pin order, outline | 0 changes | sign-off frozen |
+| cells added, moved, removed, resized | at most 150, 0, 0, 0 | 124, 0, 0, 0 (294 nets rerouted) | sign-off goals |
+| setup at SS / hold at FF | at least 0 | +25.8 ps / +7.3 ps | sign-off slack |
+| static IR drop | 1.5% top | 1.30% VDD, 1.26% VSS | sign-off ir |
+| power, workload | | 497.2 mW | sign-off power |
+| latency, lookups, during a split | 59, 1,000, 750 | 48, 1,000, 867 | bench `workload` |
+| occupancy query and E1 | bench passes | `occupancy`, `occupancy_reset_e1` pass in RTL and gate level | sign-off bench, gatesim |
+| coverage, mutants | 90% / 85%, 70% | 98.9%, 96.9%; 28/30, 20/20 | sign-off coverage, mutants |
+
 ## Closed and open
 
 Closed: both levels' sign-off from a clean checkout in one `make signoff`,
@@ -68,6 +92,15 @@ partition pins (hold buffers 897 to 128); the clock entry at the notch and
 the scripted trunk; the power grid for the partitions' 0.5 A; hand-off
 views of both levels (`make handoff`).
 
+Closed for release 1.1: the occupancy query in the interface specification
+and the design review (E1, E2); the RTL patch, the bench's two new runs and
+the model's answer; the gate patch, found in the released netlist and
+checked register by register against the patched RTL's netlist, with its
+check refusing two bad patches (`make eco-test-checks`); the ECO's own
+stage with every standing cell locked; its whole sign-off; its hand-off
+views (`make eco-handoff`, the LEF unchanged) and the withdrawn-macro check
+on them (577 files).
+
 Open:
 
 - The top's insertion delay, 311.6 ps at SS by sign-off against 300 ps
@@ -81,6 +114,12 @@ Open:
   prefix of 33 to 36) and a move token's hit (the engine never reads it).
 - The split's read-before-move branch with a full target bucket cannot be
   reached (interface specification, Split) and stays uncovered.
+- Release 1.1: the scan flush was not run on `8_occupancy` (the patch
+  touches no scan pin, and `frozen` found the clock tree unchanged). The
+  bench takes a queried table's swept bit as read where bookings it cannot
+  tell from clears could hide one; in both new runs every swept bit was
+  judged. The insertion delay and the sampled DRC windows above hold for
+  release 1.1 too.
 
 ## Using it
 
@@ -101,6 +140,10 @@ outside the checkout.
 | `make plan-compare` | the workload on the built memory and on the 256x128 plan's, compared cycle by cycle |
 | `make scan-shift`, `make xcheck` | scan flush of every chain, four-state run after reset |
 | `make top-clock-report`, `make top-flat-timing` | the top's insertion delay and port window, timing across both levels |
+| `make eco-sources`, `make eco-synth` | release 1.1: the patched RTL and bench in `build/eco/src`, and the patched RTL's synthesis |
+| `make eco-patch`, `make eco-test-checks` | the gate patch on release 1.0's routed netlist and its check, and the check refusing two bad patches |
+| `make eco-layout`, `make eco-gds`, `make eco-picture` | the ECO's stage `8_occupancy` on release 1.0's top (build it first with `make top-gds`), its GDS and picture |
+| `make signoff-eco`, `make eco-handoff`, `make eco-check-withdrawn` | release 1.1's sign-off, hand-off views and withdrawn-macro check |
 
 ## Documents
 
@@ -109,4 +152,9 @@ outside the checkout.
 - `doc/design_review.rst`: the review table and what covers each case
 - `doc/integration.rst`: outline, pins, clock, budgets, reset, bumps, scan and the hand-off views
 - `doc/rebank.rst`: the rebank note with the macro map
-- `runs/`: the run tables and their records
+- `runs/`: the run tables and their records, release 1.1's ECO in `runs/r09_occupancy_eco.rst`
+
+![occupancy patch](doc/images/stevia_cls_occupancy_eco.png)
+
+The picture shows release 1.1's 124 patch cells (red) among the top's
+standing cells (grey) beside the update engine, from the `8_occupancy` DEF.
