@@ -144,3 +144,10 @@ eco-handoff: $(ECO_OUT)/$(ECO_STAGE).gds
 eco-check-withdrawn: $(B)/release/macros.tcl
 	scripts/check_withdrawn.sh $(B)/release $(addprefix $(ECO_OUT)/$(ECO_STAGE).,def gds v spef) $(ECO_SYNTH)/synth.v \
 	    $(ECO_HANDOFF) $(B)/signoff/stevia_cls_eco
+
+# scan flush of every chain through release 1.1's top netlist, beside
+# release 1.0's in build/scan
+.PHONY: eco-scan-shift
+eco-scan-shift: $(ECO_OUT)/$(ECO_STAGE).odb
+	$(MAKE) scan-shift SCAN=$(B)/scan_1.1 \
+	    'scan_latest=$$(if $$(filter $(TOP),$$(1)),$(ECO_OUT)/$(ECO_STAGE).v,$$(lastword $$(sort $$(wildcard $(B)/$$(1)/[2-6]_*.v))))'
