@@ -42,7 +42,7 @@
       "+test=reset_mid",
       "+test=reset_min_random +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_window",
-      "+test=booking_r1",
+      "+test=booking_r1,all_tables",
       "+test=overwrite_r2",
       "+test=version_r3,version_wrap",
       "+test=merge_r4,merge_scan",
