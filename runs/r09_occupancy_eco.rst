@@ -126,12 +126,45 @@ read-before-move that finds a full target. ``make eco-check-withdrawn`` then
 read 577 files of the ECO's layout, netlists, hand-off and sign-off, and
 none names ``fakeram_256x128``.
 
+Release bars and a second mutant draw
+-------------------------------------
+
+``signoff run signoff/stevia_cls_eco.toml -j 12 --release --seed 2`` then
+ran on the same build from 18:48 to 20:36, with another draw of mutants and
+of the DRC windows. It ended ``SIGNOFF FAIL stevia_cls_eco (not signed off):
+30 passed; failed: mutants``. Every other check passed, ``record`` (17 of
+17 figures within 2% of the record run) and the DRC deck on the second draw
+of 490 windows among them. ``mutants`` failed: the benches caught 25 of the
+30 drawn mutants (83.3% against 85%) and 17 of 20 in control logic::
+
+    FAIL  mutants      1 of 2 items passed, 479 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+            note: survivor 13 (all): cls_partition.sv:466: u_partition_6.dn_bucket[5] stuck at 0
+            note: survivor 25 (all): cls_pkg.sv:79: u_partition_4.read_data[15] stuck at 1 in 'bit_index < length'
+            note: survivor 26 (all): cls_partition.sv:422: ... stuck at 0 ..., in the logic of u_partition_2.maximum_priority
+
+Three survivors showed that no run enabled table 7, tried bit 3 of a
+destination prefix length in table 4, or needed table 2's maximum priority
+to rise on an insert. A new bench run, ``all_tables``
+(``eco/occupancy/tb_tables.patch``, on the booking run's line), splits until
+all eight tables are enabled, fills a bucket and its complement in each so
+that every bucket bit is seen set and clear, spreads the prefix lengths over
+every table and slot, and orders priorities so that each table's maximum
+must have risen for its match to win. It fails on a copy of the RTL with
+each of the three faults, and passes on the patched RTL. With it,
+``--only lock,design,bench,coverage,mutants --seed 2`` passed with 28 of 30
+and 17 of 20 caught, and ``--only gatesim,mutants`` at the first draw
+passed with gatesim 24 of 24 and the mutants as before. Two survivors of the
+second draw remain, both in the prefix-length compare: bit 2 of slot 2's
+length in table 3 inverted, and bit 1 of a constant in table 2's
+destination prefix. The release bars were not run again after the new
+bench run, so they stay open for release 1.1.
+
 Not run or not judged
 ---------------------
 
-- The scan flush (``make scan-shift``) reads release 1.0's netlists and was
-  not run on ``8_occupancy``. The patch touches no scan pin, and ``frozen``
-  found the clock tree and every standing cell unchanged.
+- The scan flush ran on ``8_occupancy`` (``make eco-scan-shift``): all 8
+  top chains and the partition's 4 passed with 256 bits each.
 - The bench judges a queried table's swept bit from its count of one-cycle
   bookings. Where other bookings could hide a clear it takes the bit as
   read; in both runs every swept bit (38 and 40) was judged.

@@ -17,7 +17,9 @@ signoff/stevia_cls_eco.toml --record` gave SIGNOFF PASS (30 checks) on the ECO's
 `frozen` finding release 1.0's ports, placement, clock tree, pins and outline unchanged: 124 cells added, none moved,
 removed or resized (`runs/r09_occupancy_eco.rst`). The partition is release 1.0's, and its sign-off stands. The
 frozen RTL, bench and flow still build release 1.0; release 1.1 is the patches under `eco/occupancy`, applied to
-copies in the build folder, and the ECO's stage script.
+copies in the build folder, and the ECO's stage script. The release bars are open for release 1.1: a `--release`
+run with a second draw (`--seed 2`) failed only on mutants (25 of 30); the new bench run `all_tables` now catches
+28 of 30 in that draw, and the whole `--release` run was not repeated.
 
 **Release 1.0 (commit e58ee6b): both levels give SIGNOFF PASS from whole runs of a clean checkout, and under the release bars.** `signoff run --release`
 passed at both levels on the same build (`cls_partition` 29 checks, `stevia_cls` 30, `record` included; `runs/r08_release_bars.rst`).
@@ -75,6 +77,7 @@ and configuration.
 | latency, lookups, during a split | 59, 1,000, 750 | 48, 1,000, 867 | bench `workload` |
 | occupancy query and E1 | bench passes | `occupancy`, `occupancy_reset_e1` pass in RTL and gate level | sign-off bench, gatesim |
 | coverage, mutants | 90% / 85%, 70% | 98.9%, 96.9%; 28/30, 20/20 | sign-off coverage, mutants |
+| release bars, second draw | SIGNOFF PASS with `--release` | FAIL on mutants only, 25/30; 28/30 after `all_tables` (`--only`) | record r09 |
 
 ## Closed and open
 
@@ -99,7 +102,8 @@ checked register by register against the patched RTL's netlist, with its
 check refusing two bad patches (`make eco-test-checks`); the ECO's own
 stage with every standing cell locked; its whole sign-off; its hand-off
 views (`make eco-handoff`, the LEF unchanged) and the withdrawn-macro check
-on them (577 files).
+on them (577 files); the scan flush of every chain through `8_occupancy`
+(`make eco-scan-shift`).
 
 Open:
 
@@ -114,8 +118,9 @@ Open:
   prefix of 33 to 36) and a move token's hit (the engine never reads it).
 - The split's read-before-move branch with a full target bucket cannot be
   reached (interface specification, Split) and stays uncovered.
-- Release 1.1: the scan flush was not run on `8_occupancy` (the patch
-  touches no scan pin, and `frozen` found the clock tree unchanged). The
+- Release 1.1: the release bars, last run before the bench's `all_tables`
+  run (failed on mutants only); two survivors of the second mutant draw in
+  the prefix-length compare. The
   bench takes a queried table's swept bit as read where bookings it cannot
   tell from clears could hide one; in both new runs every swept bit was
   judged. The insertion delay and the sampled DRC windows above hold for
