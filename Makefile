@@ -9,6 +9,37 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 B := build
+
+# The top's release that make signoff, make handoff and the own checks
+# judge. Release 1.1 is the occupancy ECO on release 1.0's routed top, and
+# TOP_RELEASE=1.0 judges release 1.0's top alone. Each release keeps its
+# own checks and hand-off folders, and the own checks read its RTL, bench,
+# synthesized top and last stage.
+TOP_RELEASE ?= 1.1
+ifeq ($(TOP_RELEASE),1.0)
+TOP_FINAL_STAGE := 7_eco
+TOP_LATE_STAGES := 7_eco
+TOP_SIGNOFF_CONFIG := signoff/stevia_cls.toml
+CHECK_RTL = $(RTL)
+CHECK_BENCH = tb/cls_model.sv tb/stevia_tb.sv
+CHECK_SOURCES :=
+CHECK_TOP_SYNTH = $(B)/stevia_cls/synth.v
+else ifeq ($(TOP_RELEASE),1.1)
+TOP_FINAL_STAGE := 8_occupancy
+TOP_LATE_STAGES := 7_eco 8_occupancy
+TOP_SIGNOFF_CONFIG := signoff/stevia_cls_eco.toml
+CHECK_RTL = $(ECO_RTL)
+CHECK_BENCH = $(ECO_BENCH)
+CHECK_SOURCES := $(B)/eco/src/done
+CHECK_TOP_SYNTH = $(ECO_SYNTH)/synth.v
+TOP_RELEASE_FILES = $(ECO_SYNTH)/synth.v $(ECO_PATCH)/synth/synth.v
+TOP_RELEASE_FOLDERS = $(ECO) $(ECO_SYNTH)
+else
+$(error TOP_RELEASE is 1.0 or 1.1, not $(TOP_RELEASE))
+endif
+TOP_SIGNOFF_NAME := $(basename $(notdir $(TOP_SIGNOFF_CONFIG)))
+CHECKS := $(B)/checks_$(TOP_RELEASE)
+
 include tools/tools.mk
 -include mk/*.mk
 
@@ -34,11 +65,9 @@ $(B)/release/macros.tcl: $(B)/release/release.stamp
 release: $(B)/release/macros.tcl
 
 # synthesis
-SYNTH_ARGS_$(TOP) = blackbox=$(PARTITION)
-
 $(B)/%/synth.stamp: FORCE | $(B)/release/macros.tcl
 	@$(STAMP) $@ tools/synth.tcl tools/tools.mk $(wildcard constraints/$*.*.sdc) $(RTL) \
-	    $(B)/release/macros.tcl -w "$(RTL)" -w "$(SYNTH_ARGS_$*)"
+	    $(B)/release/macros.tcl $(SYNTH_INPUTS_$*) -w "$(RTL)" -w "$(SYNTH_ARGS_$*)"
 
 $(B)/%/synth.v: $(B)/%/synth.stamp
 	@mkdir -p $(@D)
@@ -49,10 +78,13 @@ $(B)/%/synth.v: $(B)/%/synth.stamp
 .PHONY: synth
 synth: $(B)/$(PARTITION)/synth.v
 
-# layout stages, each redone when the content of its inputs changes
+# layout stages, each redone when the content of its inputs changes.
+# A level's extra inputs (STAGE_INPUTS_level) are set by level and never
+# on one target, since a target's own value passes to every stage it
+# depends on, and a stamp would then differ with the goal make came from.
 FLOW_ENV = FLOW_BLOCK=$* FLOW_OUT=$(B)/$*
 FLOW_INPUTS = $(FLOW_LIB_EARLY) $(filter-out $(LATE_STAGES:%=flow/$*/%.tcl),$(sort $(wildcard flow/$*/*.tcl))) \
-    $(wildcard constraints/$*.*.sdc) $(B)/release/macros.tcl
+    $(wildcard constraints/$*.*.sdc) $(B)/release/macros.tcl $(STAGE_INPUTS_$*)
 
 # The scripts of the stages after placement are no inputs of the floorplan
 # and placement.
@@ -61,7 +93,7 @@ FLOW_LIB_LATE := $(addprefix flow/lib/,check_late_mode.tcl corners.tcl netlist_c
 FLOW_LIB_EARLY := $(filter-out $(FLOW_LIB_LATE),$(FLOW_LIB))
 late_inputs = flow/lib/checks.tcl flow/lib/constraints.tcl flow/lib/save.tcl flow/lib/corners.tcl flow/lib/timing.tcl \
     flow/lib/check_late_mode.tcl flow/lib/netlist_checks.tcl flow/$(1)/setup.tcl $(wildcard constraints/$(1).*.sdc) $(B)/release/macros.tcl tools/tools.mk
-LATE_INPUTS = $(call late_inputs,$*)
+LATE_INPUTS = $(call late_inputs,$*) $(STAGE_INPUTS_$*)
 
 $(B)/%/floorplan.stamp: FORCE | $(B)/%/synth.v
 	@$(STAMP) $@ $(B)/$*/synth.v $(FLOW_INPUTS) tools/tools.mk
@@ -115,10 +147,10 @@ $(B)/%/6_final.odb: $(B)/%/finish.stamp
 	$(call run,$(FLOW_ENV) FLOW_STAGE=6_final FLOW_MODE=shift $(PNR) flow/lib/check_late_mode.tcl,$(B)/$*/finish_shift.log)
 	@grep -h "^6_final" $(B)/$*/finish.log $(B)/$*/finish_shift.log
 
-# ECO on the finished database against sign-off's own parasitics
+# ECO on the finished database, with the stage's own extraction
 $(B)/%/eco.stamp: FORCE | $(B)/%/6_final.odb
-	@$(STAMP) $@ $(B)/$*/6_final.def flow/lib/eco.tcl flow/$*/eco.tcl flow/$*/clock.tcl flow/$*/route.tcl $(LATE_INPUTS) \
-	    $(wildcard $(B)/signoff/$*/parasitics/*.spef)
+	@$(STAMP) $@ $(B)/$*/6_final.def $(B)/$*/6_final.spef flow/lib/eco.tcl flow/$*/eco.tcl flow/$*/clock.tcl flow/$*/route.tcl \
+	    $(LATE_INPUTS)
 
 $(B)/%/7_eco.odb: $(B)/%/eco.stamp
 	$(call run,$(FLOW_ENV) FLOW_SOURCE=6_final FLOW_STAGE=7_eco $(PNR) flow/lib/eco.tcl,$(B)/$*/eco.log)
@@ -177,16 +209,17 @@ check-floorplan: $(B)/$(PARTITION)/2_place.odb
 # each file named here must exist. It builds no layout, and only the hand-off
 # views are brought up to date first.
 layout_files = $(B)/$(1)/synth.v $(foreach stage,1_floorplan 2_place 3_clock,$(addprefix $(B)/$(1)/$(stage).,odb def v)) \
-    $(B)/$(1)/4_groute.odb $(foreach stage,5_route 6_final $(filter 7_eco,$(2)),$(addprefix $(B)/$(1)/$(stage).,odb def v spef)) \
-    $(B)/$(1)/$(2).gds
-WITHDRAWN_FILES = $(call layout_files,$(PARTITION),$(FINAL_STAGE)) $(call layout_files,$(TOP),$(TOP_FINAL_STAGE)) \
+    $(B)/$(1)/4_groute.odb $(foreach stage,5_route 6_final $(2),$(addprefix $(B)/$(1)/$(stage).,odb def v spef)) \
+    $(B)/$(1)/$(lastword 6_final $(2)).gds
+WITHDRAWN_FILES = $(call layout_files,$(PARTITION),$(filter-out 6_final,$(FINAL_STAGE))) \
+    $(call layout_files,$(TOP),$(TOP_LATE_STAGES)) $(TOP_RELEASE_FILES) \
     $(addprefix $(VIEWS)/$(PARTITION),.gds .lef .sdc .v $(foreach corner,_ss _tt _ff,$(corner).lib $(corner).spef)) \
     $(TOP_VIEW_FILES) $(TOP_VIEWS)/cls_partition.gds \
     $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))) \
     $(SCAN)/netlists/$(PARTITION).v $(SCAN)/netlists/$(TOP).v $(foreach run,synth layout,$(XCHECK)/$(run)/$(PARTITION).v $(XCHECK)/$(run)/$(TOP).v) \
     $(TOP_FLAT)/$(TOP).v
 WITHDRAWN_FOLDERS = $(B)/$(PARTITION) $(B)/$(TOP) $(TOP_VIEWS) $(HANDOFF_LEVELS:%=$(HANDOFF)/%) $(B)/signoff/$(PARTITION) \
-    $(B)/signoff/$(TOP) $(SCAN) $(XCHECK) $(TOP_CASES)
+    $(B)/signoff/$(TOP_SIGNOFF_NAME) $(SCAN) $(XCHECK) $(TOP_CASES) $(TOP_FLAT) $(TOP_RELEASE_FOLDERS)
 WITHDRAWN_CASES := $(HANDOFF)/withdrawn_cases
 
 # The check must first refuse each bad case, a missing file and an empty

@@ -1,8 +1,8 @@
 # Release 1.1, the occupancy query, as an ECO on release 1.0's routed top.
 # The frozen RTL, bench and flow stay as they are; the patches under
 # eco/occupancy apply to copies in the build folder, and the ECO's own stage
-# writes 8_occupancy beside release 1.0's stages. Its targets read release
-# 1.0's top and views as files and never rebuild them: make top-gds first.
+# writes 8_occupancy beside release 1.0's stages, from release 1.0's last
+# stage 7_eco.
 
 ECO := $(B)/eco
 ECO_PATCHES := $(sort $(wildcard eco/occupancy/*.patch))
@@ -28,7 +28,7 @@ eco-sources: $(ECO)/src/done
 # sign-off's equivalence with the ECO's layout
 ECO_SYNTH := $(B)/stevia_cls_eco
 
-$(ECO_SYNTH)/synth.stamp: FORCE $(ECO)/src/done | $(B)/release/macros.tcl
+$(ECO_SYNTH)/synth.stamp: FORCE $(ECO)/src/done | $(B)/release/macros.tcl $(TOP_VIEW_DONE)
 	@$(STAMP) $@ tools/synth.tcl tools/tools.mk $(wildcard constraints/$(TOP).*.sdc) $(ECO_RTL) \
 	    $(B)/release/macros.tcl $(TOP_VIEWS)/cls_partition_ss.lib -w "$(ECO_RTL)"
 
@@ -52,14 +52,14 @@ ECO_LIBS = $(foreach vt,RVT LVT SLVT,$(ECO_NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nld
     $(ECO_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz $(ECO_NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
     $(TOP_VIEWS)/cls_partition_ss.lib
 
-$(ECO_PATCH)/leaves.stamp: FORCE
+$(ECO_PATCH)/leaves.stamp: FORCE | $(B)/stevia_cls/7_eco.odb $(TOP_VIEW_DONE)
 	@$(STAMP) $@ scripts/eco_patch.py $(ECO_RELEASED) $(TOP_VIEWS)/cls_partition_ss.lib
 
 $(ECO_PATCH)/leaves.tsv: $(ECO_PATCH)/leaves.stamp
 	$(call run,python3 scripts/eco_patch.py leaves --released $(ECO_RELEASED) --lib $(ECO_LIBS) --out $(@D),$(@D)/leaves.log)
 	@cat $(@D)/leaves.log
 
-$(ECO_PATCH)/synth.stamp: FORCE
+$(ECO_PATCH)/synth.stamp: FORCE | $(ECO_PATCH)/leaves.tsv $(B)/release/macros.tcl
 	@$(STAMP) $@ tools/synth.tcl tools/tools.mk eco/occupancy/patch.v eco/occupancy/patch.sdc $(ECO_PATCH)/leaves.tsv \
 	    $(B)/release/macros.tcl
 
@@ -82,7 +82,7 @@ eco-patch: $(ECO_PATCH)/edits.tcl
 ECO_STAGE := 8_occupancy
 ECO_OUT := $(B)/stevia_cls
 
-$(ECO_OUT)/occupancy.stamp: FORCE
+$(ECO_OUT)/occupancy.stamp: FORCE | $(B)/stevia_cls/7_eco.odb $(ECO_PATCH)/edits.tcl
 	@$(STAMP) $@ $(ECO_OUT)/7_eco.def eco/occupancy/stage.tcl $(ECO_PATCH)/edits.tcl flow/stevia_cls/setup.tcl \
 	    flow/stevia_cls/clock.tcl flow/stevia_cls/route.tcl flow/stevia_cls/scan.tcl $(FLOW_LIB) $(TOP_VIEW_FILES) \
 	    $(wildcard constraints/$(TOP).*.sdc)
@@ -93,7 +93,7 @@ $(ECO_OUT)/$(ECO_STAGE).odb: $(ECO_OUT)/occupancy.stamp $(ECO_PATCH)/edits.tcl
 	$(call run,FLOW_BLOCK=$(TOP) FLOW_OUT=$(ECO_OUT) FLOW_STAGE=$(ECO_STAGE) FLOW_MODE=shift $(PNR) flow/lib/check_late_mode.tcl,$(ECO_OUT)/occupancy_shift.log)
 	@grep -h "^eco\|^$(ECO_STAGE)" $(ECO_OUT)/occupancy.log $(ECO_OUT)/occupancy_shift.log
 
-$(ECO_OUT)/$(ECO_STAGE).gds: $(ECO_OUT)/$(ECO_STAGE).odb scripts/top_stream_gds.py
+$(ECO_OUT)/$(ECO_STAGE).gds: $(ECO_OUT)/$(ECO_STAGE).odb scripts/top_stream_gds.py $(TOP_VIEW_DONE)
 	$(call run,python3 scripts/top_stream_gds.py $(ECO_OUT)/$(ECO_STAGE).def $@.new $(TOP_GDS_LEFS) \
 	    --tech $(PLATFORM)/KLayout/asap7.lyt --cells $(TOP_GDS_CELLS) --blocks $(TOP_VIEWS)/cls_partition.gds,$(ECO_OUT)/occupancy_gds.log)
 	mv $@.new $@
@@ -122,32 +122,8 @@ eco-test-checks: $(ECO_PATCH)/edits.tcl
 	grep -q "next state differs from the patched RTL's netlist" $(ECO_CASES)/opcode5.log
 	@echo "eco-test-checks: the patch's check refused the released netlist and a patch for opcode 5"
 
-# sign-off of release 1.1, the ECO's own configuration
-.PHONY: signoff-eco
-signoff-eco: $(ECO_OUT)/$(ECO_STAGE).gds
-	signoff run signoff/stevia_cls_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-
 # picture of the patch among the standing cells, for the documents
 .PHONY: eco-picture
 eco-picture: $(ECO_OUT)/$(ECO_STAGE).odb
 	python3 scripts/eco_picture.py $(ECO_OUT)/$(ECO_STAGE).def doc/images/stevia_cls_occupancy_eco.png eco_occupancy_ \
 	    $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_VIEWS)/cls_partition.lef
-
-# release 1.1's hand-off: the top's views from the ECO's stage, beside
-# release 1.0's, and the withdrawn macro nowhere in them or in sign-off's
-ECO_HANDOFF := $(B)/handoff_1.1
-
-.PHONY: eco-handoff eco-check-withdrawn
-eco-handoff: $(ECO_OUT)/$(ECO_STAGE).gds
-	$(MAKE) handoff HANDOFF_STAGE=$(ECO_STAGE) HANDOFF=$(ECO_HANDOFF)
-
-eco-check-withdrawn: $(B)/release/macros.tcl
-	scripts/check_withdrawn.sh $(B)/release $(addprefix $(ECO_OUT)/$(ECO_STAGE).,def gds v spef) $(ECO_SYNTH)/synth.v \
-	    $(ECO_HANDOFF) $(B)/signoff/stevia_cls_eco
-
-# scan flush of every chain through release 1.1's top netlist, beside
-# release 1.0's in build/scan
-.PHONY: eco-scan-shift
-eco-scan-shift: $(ECO_OUT)/$(ECO_STAGE).odb
-	$(MAKE) scan-shift SCAN=$(B)/scan_1.1 \
-	    'scan_latest=$$(if $$(filter $(TOP),$$(1)),$(ECO_OUT)/$(ECO_STAGE).v,$$(lastword $$(sort $$(wildcard $(B)/$$(1)/[2-6]_*.v))))'

@@ -1,10 +1,10 @@
-# Hand-off views of both levels for chip integration, under build/handoff.
-# The partition's come from its FINAL_STAGE and the top's from
-# HANDOFF_STAGE. Neither level is built here. The views are written from
-# whatever stage files exist, and a missing one stops the run.
+# Hand-off views of both levels for chip integration, one folder a release.
+# The partition's come from its FINAL_STAGE and the top's from the
+# release's last stage. Neither level is built here. The views are written
+# from whatever stage files exist, and a missing one stops the run.
 
-HANDOFF := $(B)/handoff
-HANDOFF_STAGE ?= 7_eco
+HANDOFF := $(B)/handoff_$(TOP_RELEASE)
+HANDOFF_STAGE := $(TOP_FINAL_STAGE)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_LEVELS := cls_partition stevia_cls

@@ -1,13 +1,13 @@
 # The workload run on the built bucket memory and on the 256x128 plan's,
 # compared result by result.
 
-PLAN := $(B)/plan
+PLAN := $(CHECKS)/plan
 PLAN_SEED := 1
 PLAN_TIMEOUT := 100
 PLAN_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-PLAN_BENCH := tb/cls_model.sv tb/stevia_tb.sv
-PLAN_SOURCES_built = $(RTL) models/fakeram_256x64.v
-PLAN_SOURCES_plan128 = +define+CLS_PLAN128 $(filter-out rtl/cls_bucket_ram.sv,$(RTL)) models/cls_bucket_ram_plan128.sv
+PLAN_BENCH = $(CHECK_BENCH)
+PLAN_SOURCES_built = $(CHECK_RTL) models/fakeram_256x64.v
+PLAN_SOURCES_plan128 = +define+CLS_PLAN128 $(filter-out %/cls_bucket_ram.sv,$(CHECK_RTL)) models/cls_bucket_ram_plan128.sv
 
 # run of one build: its folder gets files.f, run.log and results.txt
 define plan_run
@@ -25,7 +25,7 @@ endef
 plan_same = diff $(1) $(2) > $(PLAN)/diff.txt || { head -n 8 $(PLAN)/diff.txt; false; }
 
 .PHONY: plan-compare
-plan-compare:
+plan-compare: $(CHECK_SOURCES)
 	@rm -rf $(PLAN)/built $(PLAN)/plan128 $(PLAN)/diff.txt $(PLAN)/perturbed.txt
 	$(call plan_run,built)
 	$(call plan_run,plan128)

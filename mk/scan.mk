@@ -1,15 +1,15 @@
-# Scan shift of every chain, partition and top, on the latest layout netlists.
-# The layout folders are only read: each netlist is copied into build/scan
-# first, since the back end may rewrite it at any time.
+# Scan shift of every chain, partition and top, on each level's last stage.
+# The layout folders are only read: each netlist is copied into the
+# release's checks folder first.
 
-SCAN := $(B)/scan
+SCAN := $(CHECKS)/scan
 SCAN_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_CELLS = $(sort $(wildcard $(SCAN_KIT)/asap7sc7p5t_*.v)) $(SCAN_KIT)/empty.v $(SCAN)/cells/asap7_L.v $(SCAN)/cells/asap7_SL.v
 SCAN_TRACE = python3 scripts/scan_chains.py
 SCAN_TIMEOUT := 600
 
-# the final netlist of a block, else its last stage from placement on
-scan_latest = $(firstword $(wildcard $(B)/$(1)/final.v) $(lastword $(sort $(wildcard $(B)/$(1)/[2-6]_*.v))))
+# the netlist of a level's last stage
+scan_latest = $(if $(filter $(TOP),$(1)),$(TOP_FINAL).v,$(B)/$(1)/$(FINAL_STAGE).v)
 
 # The kit models the R cells alone. The L and SL cells behave the same, so
 # they are copies under their own names.
@@ -22,7 +22,7 @@ $(SCAN)/cells/asap7_%.v:
 $(SCAN)/netlists/%.v: FORCE
 	@mkdir -p $(@D)
 	@source="$(call scan_latest,$*)"; \
-	if [ -z "$$source" ]; then echo "scan: $* has no placed netlist"; exit 1; fi; \
+	if [ ! -f "$$source" ]; then echo "scan: no netlist $$source"; exit 1; fi; \
 	cp "$$source" $@.new; \
 	if ! tail -n 1 $@.new | grep -q '^endmodule'; then echo "scan: $$source is incomplete"; exit 1; fi; \
 	mv $@.new $@; \

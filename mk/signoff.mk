@@ -1,22 +1,36 @@
-# make signoff: every level from RTL to GDS, ECOs included, then the sign-off
-# command on each level, partition first, and the project's own checks.
+# make signoff: every level from RTL to GDS, the ECOs included, then the
+# sign-off command on the partition and on the release's top, and the own
+# checks on the same layout. Every step runs whatever failed before it, and
+# the run ends with one line a step. It exits 1 when a step failed that
+# signoff/pending does not list, so a listed miss alone leaves it at 0.
 SIGNOFF_JOBS ?= 8
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_ARGS ?=
+SIGNOFF_CONFIGS = signoff/$(PARTITION).toml $(TOP_SIGNOFF_CONFIG)
 
-.PHONY: signoff signoff-partition signoff-top own-checks
-signoff: signoff-partition signoff-top own-checks
-	@echo "signoff: both levels and the own checks ran; see build/signoff/*/report.json"
+OWN_CHECKS := check-floorplan test-checks test-place-checks test-late-checks top-check top-test-checks \
+    top-clock-report top-flat-timing scan-shift scan-test-checks xcheck xcheck-test-checks plan-compare \
+    $(if $(filter 1.1,$(TOP_RELEASE)),eco-test-checks)
+LAST_CHECKS := check-withdrawn
 
+.PHONY: signoff signoff-build signoff-partition signoff-top signoff-1.0
+signoff:
+	@MAKE="$(MAKE) TOP_RELEASE=$(TOP_RELEASE)" OWN_THREADS=$(OWN_THREADS) SIGNOFF_LOGS=$(CHECKS)/logs \
+	    SIGNOFF_CONFIGS="$(SIGNOFF_CONFIGS)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" \
+	    OWN_CHECKS="$(OWN_CHECKS)" LAST_CHECKS="$(LAST_CHECKS)" scripts/signoff_all.sh
+
+# The own checks run with fewer threads than the build, beside sign-off.
+OWN_THREADS ?= 4
+
+signoff-build: gds views top-gds handoff
+
+# one level at a time
 signoff-partition: gds views
-	signoff run signoff/cls_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-signoff-top: signoff-partition top-gds
-	signoff run signoff/stevia_cls.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+signoff-top: top-gds
+	signoff run $(TOP_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-# targets that the sign-off command does not measure
-own-checks: gds top-gds
-	$(MAKE) check-floorplan test-checks test-place-checks test-late-checks
-	$(MAKE) top-check top-test-checks top-clock-report top-flat-timing
-	$(MAKE) scan-shift scan-test-checks xcheck xcheck-test-checks plan-compare
-	$(MAKE) check-withdrawn
+# release 1.0's top, with its own checks and hand-off folders
+signoff-1.0:
+	$(MAKE) signoff TOP_RELEASE=1.0

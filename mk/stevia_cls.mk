@@ -52,17 +52,17 @@ endif
 top-views: $(TOP_VIEW_DONE)
 
 # synthesis with the partition as a black box timed by its slow view
-$(B)/stevia_cls/synth.stamp $(B)/stevia_cls/synth.v: SYNTH_ARGS_stevia_cls = blackbox=cls_partition views=$(TOP_VIEWS)/cls_partition_ss.lib
-$(B)/stevia_cls/synth.v: $(TOP_VIEW_DONE)
+SYNTH_ARGS_stevia_cls = blackbox=cls_partition views=$(TOP_VIEWS)/cls_partition_ss.lib
+SYNTH_INPUTS_stevia_cls = $(TOP_VIEWS)/cls_partition_ss.lib
+$(B)/stevia_cls/synth.stamp: | $(TOP_VIEW_DONE)
 
 # Layout stages read the views too, so their content is an input of every
 # stage.
 $(B)/stevia_cls/1_floorplan.odb $(B)/stevia_cls/2_place.odb: | $(TOP_VIEW_DONE)
-$(B)/stevia_cls/floorplan.stamp $(B)/stevia_cls/place.stamp: FLOW_INPUTS += $(TOP_VIEW_FILES)
-$(B)/stevia_cls/clock.stamp $(B)/stevia_cls/route.stamp $(B)/stevia_cls/finish.stamp: LATE_INPUTS += $(TOP_VIEW_FILES)
+STAGE_INPUTS_stevia_cls = $(TOP_VIEW_FILES)
 
-# The ECO on the finished top is its last stage, which sign-off reads.
-TOP_FINAL_STAGE ?= 7_eco
+# The release's last stage is what sign-off and the own checks read:
+# release 1.0's ECO, or the occupancy ECO on it.
 TOP_FINAL := $(B)/stevia_cls/$(TOP_FINAL_STAGE)
 
 .PHONY: top-synth top-floorplan top-place top-clock top-route top-finish top-eco top-gds
@@ -74,12 +74,6 @@ top-finish: $(B)/stevia_cls/6_final.odb
 top-eco: $(B)/stevia_cls/7_eco.odb
 top-gds: $(TOP_FINAL).gds
 
-# The ECO reads the parasitics and hold reports of the last check between
-# layouts, so their content is an input too.
-TOP_ECO_SIGNOFF := $(B)/signoff/stevia_cls_slack
-$(B)/stevia_cls/eco.stamp: LATE_INPUTS += $(TOP_VIEW_FILES) $(wildcard $(TOP_ECO_SIGNOFF)/parasitics/*.spef) \
-    $(wildcard $(TOP_ECO_SIGNOFF)/timing/*/*/hold.rpt)
-
 # insertion delay and port register skew of the built tree
 TOP_CLOCK_REPORT = FLOW_OUT=$(B)/stevia_cls $(PNR) scripts/top_clock_report.tcl
 
@@ -89,8 +83,9 @@ top-clock: $(B)/stevia_cls/3_clock.odb
 
 .PHONY: top-clock-report
 top-clock-report: $(TOP_FINAL).odb
-	$(call run,FLOW_STAGE=$(TOP_FINAL_STAGE) TOP_INSERTION_LIMIT=300 $(TOP_CLOCK_REPORT),$(B)/stevia_cls/final_clock_report.log)
-	@grep -h "^clock_report:" $(B)/stevia_cls/final_clock_report.log
+	@mkdir -p $(CHECKS)
+	$(call run,FLOW_STAGE=$(TOP_FINAL_STAGE) TOP_INSERTION_LIMIT=300 $(TOP_CLOCK_REPORT),$(CHECKS)/clock_report.log)
+	@grep -h "^clock_report:" $(CHECKS)/clock_report.log
 
 # The top's GDS takes the partition's own GDS in place of its abstract. The
 # bucket macros inside it have no layout and stay empty cells.
@@ -106,12 +101,15 @@ $(B)/stevia_cls/6_final.gds $(B)/stevia_cls/7_eco.gds: $(B)/stevia_cls/%.gds: $(
 
 # checks of the placed top
 TOP_CHECK = $(PNR) scripts/top_check_placement.tcl
-TOP_CASES := $(B)/top_check_cases
+TOP_CASES := $(CHECKS)/top_cases
 
+# The floorplan rules are checked on the release's last stage, and the
+# slack on the placement's own report.
 .PHONY: top-check top-test-checks
-top-check: $(B)/stevia_cls/2_place.odb
-	$(call run,TOP_DEF=$(B)/stevia_cls/2_place.def TOP_WNS_REPORT=$(B)/stevia_cls/reports/place_wns.rpt $(TOP_CHECK),$(B)/stevia_cls/check.log)
-	@grep -h "^top_check:" $(B)/stevia_cls/check.log
+top-check: $(TOP_FINAL).odb
+	@mkdir -p $(CHECKS)
+	$(call run,TOP_DEF=$(TOP_FINAL).def TOP_WNS_REPORT=$(B)/stevia_cls/reports/place_wns.rpt $(TOP_CHECK),$(CHECKS)/top_check.log)
+	@grep -h "^top_check:" $(CHECKS)/top_check.log
 
 # The check must refuse a north partition that is not mirrored, a request pin
 # off the west edge, a placed slack below the limit and a chain link cut
@@ -140,6 +138,16 @@ top-test-checks: $(B)/stevia_cls/3_clock.odb
 	    sta -no_splash -exit scripts/top_flat_timing.tcl > $(TOP_CASES)/flat_missing.log 2>&1
 	grep -q "flat: no file $(TOP_CASES)/missing.v" $(TOP_CASES)/flat_missing.log
 	@echo "top-test-checks: flat timing refused a missing netlist"
+	printf 'flat: func SS setup -0.4 ps (TNS -0.4), hold 21.4 ps; between registers setup 23.3 ps, hold 21.4 ps\n' > $(TOP_CASES)/flat_setup.txt
+	printf 'flat: func FF setup 264.8 ps (TNS 0.0), hold -1.0 ps; between registers setup 413.4 ps, hold -1.0 ps\n' > $(TOP_CASES)/flat_hold.txt
+	printf 'flat: func SS setup n/a\n' > $(TOP_CASES)/flat_unparsed.txt
+	! scripts/flat_verdict.sh $(TOP_CASES)/flat_setup.txt > $(TOP_CASES)/flat_setup.log
+	grep -q "flat: func SS setup -0.4 ps is negative" $(TOP_CASES)/flat_setup.log
+	! scripts/flat_verdict.sh $(TOP_CASES)/flat_hold.txt > $(TOP_CASES)/flat_hold.log
+	grep -q "flat: func FF hold -1.0 ps is negative" $(TOP_CASES)/flat_hold.log
+	! scripts/flat_verdict.sh $(TOP_CASES)/flat_unparsed.txt > $(TOP_CASES)/flat_unparsed.log
+	grep -q "flat: unparsed line" $(TOP_CASES)/flat_unparsed.log
+	@echo "top-test-checks: the flat verdict refused a setup miss at SS, a hold miss at FF and an unparsed line"
 
 # bump feed points for sign-off, written from the floorplan
 .PHONY: top-bumps
@@ -162,13 +170,9 @@ top-routed-picture: $(TOP_FINAL).odb
 	    openroad -threads $(THREADS) -no_splash -exit scripts/top_picture.tcl > $(B)/stevia_cls/routed_picture.log 2>&1
 	convert $(B)/stevia_cls/routed.png -resize 900x -colors 64 doc/images/stevia_cls_routed.png
 
-# what CI runs of the top's layout
-.PHONY: top-ci
-top-ci: top-place top-check top-test-checks
-
 # flat timing: both levels' final netlists, the top's parasitics and the
 # partition's for each copy, one mode and corner a session
-TOP_FLAT := $(B)/top_flat
+TOP_FLAT := $(CHECKS)/flat
 TOP_FLAT_CASES := func_ss func_ff shift_ss shift_ff
 
 # Fill and tap cells have no timing view, and they are most of the top's
@@ -190,4 +194,5 @@ $(TOP_FLAT)/%.txt: $(TOP_FINAL).odb $(TOP_FLAT_TOP_NETLIST) scripts/top_flat_tim
 .PHONY: top-flat-timing
 top-flat-timing: $(TOP_FLAT_CASES:%=$(TOP_FLAT)/%.txt)
 	@cat $^
+	scripts/flat_verdict.sh $^
 

@@ -1,14 +1,15 @@
 # Four-state run of the top from an unknown start and a minimum reset, on the
-# RTL, the synthesized netlists and the latest layout netlists. Netlists are
-# copied into build/xcheck first and their build folders only read.
+# release's RTL, its synthesized netlists and each level's last stage.
+# Netlists are copied into the release's checks folder first and their build
+# folders only read.
 
-XCHECK := $(B)/xcheck
+XCHECK := $(CHECKS)/xcheck
 XCHECK_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 XCHECK_CELLS = $(sort $(wildcard $(XCHECK_KIT)/asap7sc7p5t_*.v)) $(XCHECK_KIT)/empty.v \
     $(XCHECK)/cells/asap7_L.v $(XCHECK)/cells/asap7_SL.v
 XCHECK_TIMEOUT := 300
 
-xcheck_latest = $(firstword $(wildcard $(B)/$(1)/final.v) $(lastword $(sort $(wildcard $(B)/$(1)/[2-6]_*.v))))
+xcheck_latest = $(if $(filter $(TOP),$(1)),$(TOP_FINAL).v,$(B)/$(1)/$(FINAL_STAGE).v)
 
 # The kit models the R cells alone, so the L and SL cells are copies under
 # their own names.
@@ -37,20 +38,20 @@ define xcheck_verdict
 @grep -q "^xcheck: no unknown output in [0-9]* cycles" $(1)
 endef
 
-XCHECK_NETLIST_FILES = rtl/cls_pkg.sv $(XCHECK_CELLS) models/fakeram_256x64.v
+XCHECK_NETLIST_FILES = $(filter %/cls_pkg.sv,$(CHECK_RTL)) $(XCHECK_CELLS) models/fakeram_256x64.v
 
 .PHONY: xcheck xcheck-rtl xcheck-synth xcheck-layout xcheck-test-checks
 xcheck: xcheck-rtl xcheck-synth xcheck-layout
 
-xcheck-rtl:
+xcheck-rtl: $(CHECK_SOURCES)
 	@mkdir -p $(XCHECK)/rtl
-	@$(call xcheck_run,$(XCHECK)/rtl,$(RTL) models/fakeram_256x64.v $(XCHECK_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v,,$(SIM_PINNED),$(XCHECK)/rtl/run.log) \
+	@$(call xcheck_run,$(XCHECK)/rtl,$(CHECK_RTL) models/fakeram_256x64.v $(XCHECK_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v,,$(SIM_PINNED),$(XCHECK)/rtl/run.log) \
 	    || { grep "^xcheck\|rror" $(XCHECK)/rtl/run.log | head -n 30; exit 1; }
 	$(call xcheck_verdict,$(XCHECK)/rtl/run.log)
 
-xcheck-synth: $(XCHECK)/cells/asap7_L.v $(XCHECK)/cells/asap7_SL.v
+xcheck-synth: $(XCHECK)/cells/asap7_L.v $(XCHECK)/cells/asap7_SL.v $(CHECK_SOURCES)
 	$(call xcheck_copy,$(wildcard $(B)/cls_partition/synth.v),$(XCHECK)/synth/cls_partition.v)
-	$(call xcheck_copy,$(wildcard $(B)/stevia_cls/synth.v),$(XCHECK)/synth/stevia_cls.v)
+	$(call xcheck_copy,$(wildcard $(CHECK_TOP_SYNTH)),$(XCHECK)/synth/stevia_cls.v)
 	@$(call xcheck_run,$(XCHECK)/synth,$(XCHECK_NETLIST_FILES) $(XCHECK)/synth/cls_partition.v $(XCHECK)/synth/stevia_cls.v,,$(SIM_NETLIST),$(XCHECK)/synth/run.log) \
 	    || { grep "^xcheck\|rror" $(XCHECK)/synth/run.log | head -n 30; exit 1; }
 	$(call xcheck_verdict,$(XCHECK)/synth/run.log)
@@ -67,7 +68,7 @@ xcheck-layout: $(XCHECK)/cells/asap7_L.v $(XCHECK)/cells/asap7_SL.v
 # Without its reset the top must show unknown outputs, on the RTL and on the
 # synthesized netlists.
 xcheck-test-checks: xcheck-rtl xcheck-synth
-	! $(call xcheck_run,$(XCHECK)/rtl,$(RTL) models/fakeram_256x64.v $(XCHECK_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v,+skip_reset,$(SIM_PINNED),$(XCHECK)/rtl/skip_reset.log)
+	! $(call xcheck_run,$(XCHECK)/rtl,$(CHECK_RTL) models/fakeram_256x64.v $(XCHECK_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v,+skip_reset,$(SIM_PINNED),$(XCHECK)/rtl/skip_reset.log)
 	grep -m 2 "^xcheck: cycle" $(XCHECK)/rtl/skip_reset.log
 	grep "xcheck: [0-9]* unknown values on the outputs" $(XCHECK)/rtl/skip_reset.log
 	grep -q "^xcheck: cycle 6: req_ready is x" $(XCHECK)/rtl/skip_reset.log

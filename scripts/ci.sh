@@ -39,7 +39,7 @@ step function_partition signoff_step build/ci/function_partition signoff/cls_par
     --only lock,design,bench,coverage,mutants --out build/signoff/ci_cls_partition_function
 step function_top signoff_step build/ci/function_top signoff/stevia_cls.toml \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci_stevia_cls_function
-step plan_compare make plan-compare
+step plan_compare make plan-compare TOP_RELEASE=1.0
 
 # partition flow through placement, its checks and equivalence
 step flow_partition make ci-flow
@@ -55,6 +55,7 @@ step early_top signoff_step build/ci/early_top signoff/stevia_cls.toml \
 step eco_sources make eco-sources
 step function_eco signoff_step build/ci/function_eco signoff/stevia_cls_eco.toml \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci_stevia_cls_eco_function
+step plan_compare_eco make plan-compare
 step synth_eco make eco-synth
 
 echo "ci: $passed passed, $failed failed"

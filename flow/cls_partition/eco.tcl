@@ -1,6 +1,5 @@
 # cls_partition ECO
 
-set eco_parasitics build/signoff/cls_partition/parasitics
 set eco_setup_margin 5
 set eco_hold_margin 5
 

@@ -1,5 +1,5 @@
-# ECO stage on the routed database: repair against sign-off's parasitics,
-# the block's own edits, incremental routing and fill
+# ECO stage on the routed database: repair, the block's own edits,
+# incremental routing and fill
 set block_name $::env(FLOW_BLOCK)
 set out $::env(FLOW_OUT)
 set source_stage $::env(FLOW_SOURCE)
@@ -24,11 +24,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 file mkdir $out/reports
 
-# Sign-off extracts each corner itself. Its files are read where they are
-# newer than the layout, else the stage's own extraction.
+# parasitics of the source stage, for each corner
 foreach corner $flow_corners {
-    set spef $eco_parasitics/$corner.spef
-    if {![file exists $spef] || [file mtime $spef] < [file mtime $out/$source_stage.def]} { set spef $out/$source_stage.spef }
+    set spef $out/$source_stage.spef
     read_spef -corner $corner $spef
     puts "eco: $corner parasitics from $spef"
 }
