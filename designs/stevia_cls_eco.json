@@ -47,7 +47,7 @@
       "+test=version_r3,version_wrap",
       "+test=merge_r4,merge_scan",
       "+test=backpressure_r7",
-      "+test=malformed_r7,prefix_lengths",
+      "+test=malformed_r7,prefix_lengths,prefix_compare",
       "+test=split_choice,occupancy_reset_e1",
       "+test=reports,occupancy"
     ]
