@@ -52,19 +52,28 @@ setup path now runs through the patch.
 Clock tree
 ----------
 
-The tree reaches the partitions' clock pins and the top's 3,438 registers in
-one build, and the tree builder allows for each partition's own insertion
-delay from its timing view. A partition's registers are clocked about 170 to
-225 ps behind its clock pin at SS, so the builder puts the partitions' pins
-that far ahead of the top's registers. The clock pin is on the west edge and
-the farthest partition pin lies about 700 um away along the middle channel,
-so even the pins arrive near 300 ps, and the top's registers come after
-them. With the placed partition's views (no tree inside, so no insertion
-delay) the pins took a whole unbuffered clock net each and the tree read
-520 ps. On the routed views, trials on the placed top gave:
+In the release layout (t10, and t11 on top of it) ``clk`` enters on the
+notch's south-facing edge, over the middle channel that every partition
+pin faces. A scripted trunk of SLVT buffers, with nets of twice the width
+and spacing on M6 and M7, reaches the eight partitions' clock pins, and
+the top's own tree hangs from the port beside the trunk's root
+(``flow/stevia_cls/clock.tcl``). The pins arrive 159 to 182 ps after
+``clk`` at SS, and a partition clocks its registers about 159 ps behind
+its pin, so the top's registers are balanced near 304 ps by the flow's
+extraction and 311.6 ps by sign-off's, against the specification's 300 ps.
+Their spread is 11.6 ps at SS and 15.2 ps at FF, and the port registers stay
+inside their 30 ps window. Record r04 (``r04_top_insertion.rst``) gives the three
+attempts that took the insertion from 551 ps to this layout.
+
+The first tree, before t09, came from the tree builder alone, with the
+clock pin on the west edge and the farthest partition pin about 700 um
+away along the middle channel. With the placed partition's views (no tree
+inside, so no insertion delay) the pins took a whole unbuffered clock net
+each and the tree read 520 ps. On the routed views, trials on the placed
+top gave:
 
 ======================================= ======================= =====================
-tree (placed top, routed views)         partition pins at SS    top registers at SS
+tree before t09 (placed top)            partition pins at SS    top registers at SS
 ======================================= ======================= =====================
 BUFx4 to x12 LVT, clock nets on M5-M7   406 to 414 ps           629 ps
 the same on M6 and M7                   303 to 322 ps           532 ps
@@ -72,9 +81,8 @@ SLVT buffers, clock nets on M5-M7       377 to 399 ps           613 ps
 SLVT buffers, clock nets on M6 and M7   303 to 322 ps           532 ps
 ======================================= ======================= =====================
 
-Clock nets were moved to M6 and M7 and the buffers to SLVT, which took about
-90 ps off. The spec's 300 ps insertion delay at SS is not met and cannot be
-while the top's registers are balanced against the partitions' own trees.
+Those trials moved the clock nets to M6 and M7 and the buffers to SLVT,
+which took about 90 ps off, and the release layout keeps both.
 
 Notch pins
 ----------
