@@ -11,8 +11,8 @@ TOP_VIEW_FILES := $(TOP_VIEWS)/cls_partition.lef $(foreach corner,ss ff tt,$(TOP
 # partition views, the abstract and one timing view for each corner that
 # sign-off times: slow for setup, fast for hold, typical for power.
 # TOP_VIEW_FROM=placed writes them from the placed partition; routed copies
-# the routed partition's own views and GDS. Neither builds the partition:
-# its stages belong to its own make calls.
+# the routed partition's own views and GDS, which the partition's rules
+# build first, so a top or ECO target builds from a clean checkout.
 TOP_VIEW_FROM ?= routed
 TOP_VIEW_STAGE ?= 2_place
 TOP_ROUTED_VIEWS ?= $(B)/cls_partition/views
@@ -26,9 +26,13 @@ TOP_VIEW_SOURCES = $(B)/cls_partition/$(TOP_VIEW_STAGE).def scripts/top_partitio
     $(wildcard constraints/cls_partition.*.sdc) $(B)/release/macros.tcl
 endif
 
+ifeq ($(TOP_VIEW_FROM),routed)
+$(TOP_VIEWS)/views.stamp: | $(TOP_ROUTED_VIEWS)/routed.done
+endif
+
 $(TOP_VIEWS)/views.stamp: FORCE
 	@for file in $(TOP_VIEW_SOURCES); do \
-	    test -f $$file || { echo "top-views: no $$file; the partition's own make calls build it"; exit 1; }; \
+	    test -f $$file || { echo "top-views: no $$file"; exit 1; }; \
 	done
 	@$(STAMP) $@ $(TOP_VIEW_SOURCES) -w "$(TOP_VIEW_FROM) $(TOP_VIEW_STAGE) $(TOP_VIEW_CORNERS)"
 
