@@ -7,6 +7,9 @@ SIGNOFF_JOBS ?= 8
 # --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_ARGS ?=
 SIGNOFF_CONFIGS = signoff/$(PARTITION).toml $(TOP_SIGNOFF_CONFIG)
+# A record run and a release run keep their logs apart, so the second
+# does not empty the first's.
+SIGNOFF_LOGS = $(CHECKS)/logs$(if $(strip $(SIGNOFF_ARGS)),_$(subst -,,$(firstword $(SIGNOFF_ARGS))))
 
 OWN_CHECKS := check-floorplan test-checks test-place-checks test-late-checks top-check top-test-checks \
     top-clock-report top-flat-timing scan-shift scan-test-checks xcheck xcheck-test-checks plan-compare \
@@ -15,7 +18,7 @@ LAST_CHECKS := check-withdrawn
 
 .PHONY: signoff signoff-build signoff-partition signoff-top signoff-1.0
 signoff:
-	@MAKE="$(MAKE) TOP_RELEASE=$(TOP_RELEASE)" OWN_THREADS=$(OWN_THREADS) SIGNOFF_LOGS=$(CHECKS)/logs \
+	@MAKE="$(MAKE) TOP_RELEASE=$(TOP_RELEASE)" OWN_THREADS=$(OWN_THREADS) SIGNOFF_LOGS=$(SIGNOFF_LOGS) \
 	    SIGNOFF_CONFIGS="$(SIGNOFF_CONFIGS)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" \
 	    OWN_CHECKS="$(OWN_CHECKS)" LAST_CHECKS="$(LAST_CHECKS)" scripts/signoff_all.sh
 
