@@ -227,11 +227,28 @@ def main():
                 text += f" ({failing}, {tns:.0f})"
             return text
 
+        def meets(group):
+            """The period at which the group's worst path alone meets. A
+            register-to-register path or a fixed budget loses the period's
+            change one for one; a budget that moves with the period (the
+            partition's chain ports) leaves the slack where it is; where the
+            worst path changes between periods, the last two give a line."""
+            values = [by_period[p][group][0] for p in periods]
+            steps = [(periods[i] - periods[i + 1], values[i] - values[i + 1]) for i in range(len(periods) - 1)]
+            if all(abs(change) < 0.2 for _, change in steps):
+                return "any"
+            if all(abs(change - step) < 0.3 for step, change in steps):
+                return f"{first - values[0]:.0f}"
+            step, change = steps[-1]
+            if change <= 0:
+                return "unknown"
+            return f"about {periods[-1] - values[-1] * step / change:.0f}"
+
         rows = []
         for group in groups + ["worst"]:
             row = [group if group != "worst" else "(level's worst)"]
             row += [cell(p, group) for p in periods]
-            row.append(f"{first - by_period[first][group][0]:.0f}")
+            row.append(meets(group))
             for p in trials:
                 if group == "worst":
                     value, failing, text = by_period[p]["vt_trial"]
