@@ -257,3 +257,73 @@ build folder (a dry run of the Makefile that make executes because the
 rule calls make). It read and wrote only that folder and was stopped, but
 for those 35 minutes the release run shared the machine with a second
 sign-off.
+
+The top's release run, repeated
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/stevia_cls_eco.toml -j 10 --release`` ran on the same
+build, in a clone of commit 7c11499 beside the project (so that ``lock``
+applies), from 03:36 to 05:06 on 2026-12-25, with no other sign-off, layout
+or CI run on the machine; timing reports of another build folder, one
+thread each and at most four at once, ran beside it for record r11. The
+commits after 1208a79 change no stage input, and no stage was built: the
+top's ``8_occupancy.def`` (MD5 ``1b0019f5...``), ``7_eco.def``
+(``f39f6783...``) and the partition's ``6_final.def`` (``6ccce4ec...``) are
+the files that the record run's build step wrote, from 22:47 to 22:54 on
+2026-12-24. It passed::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 95 s
+    PASS  structure    6 of 6 items passed, 96 s
+    PASS  design       14 of 14 items passed, 124 s
+    PASS  equiv        6 of 6 items passed, 153 s
+    PASS  rtl          6 of 6 items passed, 154 s
+    PASS  bench        15 of 15 items passed, 157 s
+    PASS  coverage     3 of 3 items passed, 222 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  gatesim      24 of 24 items passed, 274 s
+    PASS  mutants      2 of 2 items passed, 442 s
+    PASS  frozen       6 of 6 items passed, 447 s
+    PASS  lvs          7 of 7 items passed, 1321 s
+    PASS  grid         7 of 7 items passed, 1620 s
+    PASS  placement    4 of 4 items passed, 1646 s
+    PASS  macros       7 of 7 items passed, 2108 s
+    PASS  crossings    2 of 2 items passed, 2256 s
+    PASS  parasitics   3 of 3 items passed, 3051 s
+    PASS  electrical   13 of 13 items passed, 3051 s
+    PASS  slack        36 of 36 items passed, 3052 s
+    PASS  corners      11 of 11 items passed, 3054 s
+    PASS  drc          3 of 3 items passed, 3066 s
+    PASS  power        3 of 3 items passed, 3613 s
+    PASS  exceptions   3 of 3 items passed, 3798 s
+    PASS  constrained  19 of 19 items passed, 3798 s
+    PASS  clocks       10 of 10 items passed, 3798 s
+    PASS  sdc          20 of 20 items passed, 3798 s
+    PASS  ir           2 of 2 items passed, 4973 s
+    PASS  routing      6 of 6 items passed, 5348 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS stevia_cls_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every check ran; none failed and none was left out. Its figures: setup
++25.8 ps at SS and hold +7.3 ps at FF in func, static IR drop 1.30% on VDD
+and 1.26% on VSS (limit 1.5%), power 497.2 mW on the workload, clock skew
+20.0 ps, port skew 6.0 ps at SS (9.0 ps at FF, window 47.2 ps), clock slew
+20.9 ps, mean clock arrival 311.6 ps at SS, lines 98.9% and branches 96.9%
+covered, mutants 28 of 30 and control mutants 20 of 20, no DRC marker on
+the 490 of 2,450 windows drawn, and ``record`` found every figure equal to
+``runs/signoff.csv``. With the partition's release run of 01:17 to 01:32
+above (29 passed), release 1.1 has passed the release bars at both levels
+on one build.
+
+``make check-withdrawn`` then ran on that build, alone, in 29 seconds. It
+ran no stage and changed no stamp (its hand-off step found every view up to
+date), refused its bad cases and ended::
+
+    check_withdrawn: 816 files read, none names: fakeram_256x128
+
+It read sign-off's two folders of this build (the partition's release run
+and this one), the own checks' folders and both hand-off levels.

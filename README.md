@@ -12,12 +12,15 @@ eight macros each, under the top `stevia_cls`.
 
 ![routed top](doc/images/stevia_cls_routed.png)
 
-**Release 1.1 (commit 1208a79): the occupancy query (opcode 4), as an ECO on release 1.0's routed top. Both levels give SIGNOFF PASS from one `make signoff` of a clean checkout. The release bars passed at the partition and are open at the top.**
+**Release 1.1 (commit 1208a79): the occupancy query (opcode 4), as an ECO on release 1.0's routed top. Both levels give SIGNOFF PASS from one `make signoff` of a clean checkout, and both passed the release bars on that build.**
 `make signoff SIGNOFF_ARGS=--record` built every level from RTL to GDS, release 1.0's top and the ECO's own stage
 `8_occupancy` included, signed off `cls_partition` and `stevia_cls_eco`, and ran every own check on the ECO'd
 layout (22:46 on 2026-12-24 to 01:08 on 2026-12-25). A second `make signoff SIGNOFF_ARGS=--release` on the same build rebuilt no
-stage. Its partition passed the release bars (01:17 to 01:32), and the top's release run was stopped unfinished at 03:18, 23 checks passed and none failed, ir and drc among them, when the session's time ran out. Record r10 (`runs/r10_release_1_1.rst`) gives
-both runs, and `runs/signoff.csv` holds the first one's figures. `frozen` finds release 1.0's ports, placement, clock
+stage, and its partition passed the release bars (01:17 to 01:32, 29 checks). Its top run was stopped unfinished when a
+session's time ran out, and `signoff run signoff/stevia_cls_eco.toml -j 10 --release` on the same build, from a
+checkout of commit 7c11499 (no stage input changed since 1208a79), then passed alone on the machine from 03:36 to 05:06
+(31 checks, `record` included), followed by `make check-withdrawn` (816 files, none names `fakeram_256x128`). Record
+r10 (`runs/r10_release_1_1.rst`) gives all three runs, and `runs/signoff.csv` holds the first one's figures. `frozen` finds release 1.0's ports, placement, clock
 tree, pins and outline unchanged: 124 cells added and none moved, removed or resized. The partition is release 1.0's,
 rebuilt identically. The release record ran exactly `make THREADS=8 SIGNOFF_JOBS=10 signoff
 SIGNOFF_ARGS=--record` and then the same with `SIGNOFF_ARGS=--release`. The commits after 1208a79 change no stage
@@ -30,20 +33,21 @@ documents up to date.
 
 ## Targets and results
 
-Figures come from the two runs of commit 1208a79 on one build (record r10). Slack, power, cells and area are the
-`--record` run's (`runs/signoff.csv`). The second run emptied the first one's reports, so the partition's IR drop,
-clocks, coverage and mutants are read from its `--release` run, on the same files, and the top's coverage and
-mutants from the part of its `--release` run that finished. The top column is release 1.1's `stevia_cls_eco`, on the `8_occupancy`
-layout.
+Figures come from the runs of commit 1208a79 on one build (record r10; the top's release run used commit 7c11499,
+whose stage and sign-off inputs are 1208a79's). Slack, power, cells and area are the
+`--record` run's (`runs/signoff.csv`). The later runs emptied the first one's reports, so IR drop, clocks, coverage
+and mutants are read from each level's `--release` run, on the same files; slack, power and area are equal in both.
+The top column is release 1.1's `stevia_cls_eco`, on the `8_occupancy` layout.
 
 | target | limit | partition | top, release 1.1 | from |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 30 checks | `make signoff SIGNOFF_ARGS=--record` |
-| release bars | SIGNOFF PASS with `--release` | PASS, 29 checks | stopped unfinished at 03:18: 23 checks passed and none failed, ir and drc among them | `make signoff SIGNOFF_ARGS=--release` |
-| own checks | all pass, or fail and listed | 17 passed, 1 failed and listed (insertion delay), 0 failed | | the same two runs |
+| release bars | SIGNOFF PASS with `--release` | PASS, 29 checks | PASS, 31 checks (03:36 to 05:06, commit 7c11499) | `make signoff SIGNOFF_ARGS=--release`; the top's run again alone |
+| own checks, each level | all pass, or fail and listed | floorplan check and the placement and late-stage checks' cases passed | top check, flat timing and the patch's check passed; clock report failed and listed (insertion delay) | `make signoff`, both runs |
+| own checks, both levels | all pass | scan flush of every chain, four-state run, 256x128 comparison, withdrawn-macro check and their cases passed | the same | `make signoff` (17 passed, 1 listed, 0 failed) and `make check-withdrawn` after the top's release run |
 | setup at SS, 943 ps, 5% OCV | at least 0 | +30.1 ps | +25.8 ps | sign-off slack |
 | hold at FF | at least 0 | +8.5 ps | +7.3 ps | sign-off slack |
-| static IR drop | 1.0% partition, 1.5% top | 0.37% | passed in the `--record` run, figure not kept (1.30% in record r09) | sign-off ir |
+| static IR drop | 1.0% partition, 1.5% top | 0.37% | 1.30% VDD, 1.26% VSS | sign-off ir |
 | power, workload | | 61.4 mW | 497.2 mW | sign-off power |
 | lookup latency | at most 59 cycles | 48 | 48 | bench `workload` |
 | lookups per 1,000 cycles | at least 1,000 | 1,000 | 1,000 | bench `workload` |
@@ -52,12 +56,12 @@ layout.
 | occupancy query and E1 | bench passes | | `occupancy`, `occupancy_reset_e1` pass in RTL and gate level | sign-off bench, gatesim |
 | frozen against release 1.0's `7_eco` | ports, placement, clock tree, pins, pin order, outline | | 0 changes (6 of 6 items passed) | sign-off frozen |
 | cells added, moved, removed, resized | at most 150, 0, 0, 0 | | 124, 0, 0, 0 | sign-off goals |
-| top insertion delay at SS | 300 ps | 179 ps (own tree) | 303.9 ps by the flow: missed | `make top-clock-report` |
-| clock skew, port window | 30 ps window | port skew 6.2 ps | port registers -2.0 to +2.4 ps of the mean at SS | `make top-clock-report` |
+| top insertion delay at SS | 300 ps | 179 ps (own tree) | 303.9 ps by the flow, 311.6 ps by sign-off: missed | `make top-clock-report`, sign-off clocks |
+| clock skew, port window | 30 ps window | port skew 6.2 ps | port skew 6.0 ps by sign-off; port registers -2.0 to +2.4 ps of the mean at SS by the flow | sign-off clocks, `make top-clock-report` |
 | flat timing across both levels | setup at SS and hold at FF at least 0 | | func SS setup +5.5 ps, FF hold +7.2 ps; shift SS +6,256.5 ps, FF hold +7.2 ps | `make top-flat-timing` |
 | cells (synthesis) | at most 14,000 / 16,000 | 7,004 | 8,029 own | sign-off size |
 | die area | 13,401 / 244,200 um2 | 13,400 um2 | 244,152 um2 | sign-off goals |
-| coverage, lines and branches | at least 90% | 100%, 100% | passed, 3 of 3 items | sign-off coverage |
+| coverage, lines and branches | at least 90% | 100%, 100% | 98.9%, 96.9% | sign-off coverage |
 | mutants caught | 85% and 70% | 29/30, 20/20 | 28/30, 20/20 | sign-off mutants |
 | DRC markers | none | 0 | 0 on the windows drawn | sign-off drc |
 
@@ -68,7 +72,8 @@ three attempts are in `runs/r04_top_insertion.rst`, the grid against the partiti
 ## Closed and open
 
 Closed: both levels' sign-off from a clean checkout in one `make signoff`, which builds release 1.0's top and the
-occupancy ECO on it, and the partition's `--release` run on that build; the own checks on the ECO'd layout (top check,
+occupancy ECO on it, and both levels' `--release` runs on that build; the timing profile of release 1.1 for a faster
+speed grade (record r11: 1.15 GHz closes by threshold voltage alone, 1.2 GHz needs a new top implementation); the own checks on the ECO'd layout (top check,
 clock report, flat timing across both levels, scan flush of every chain, four-state run, 256x128 comparison on the
 patched RTL, withdrawn-macro check over every output and the hand-off views); the four build faults of the release
 1.0 reproduction (record r10); the specification, interface, design review, integration notes and rebank note
@@ -79,9 +84,7 @@ check; constraints by mode; the clock entry at the notch and the scripted trunk;
 
 Open:
 
-- The release bars at the top: its `--release` run on the release build was stopped unfinished at 03:18
-  (23 checks passed and none failed, ir and drc among them), so release 1.1's top has no passed release run yet (record r10).
-- The top's insertion delay, 303.9 ps at SS by the flow and 311.6 ps by sign-off in release 1.0, against 300 ps (487 ps before the
+- The top's insertion delay, 303.9 ps at SS by the flow and 311.6 ps by sign-off, against 300 ps (487 ps before the
   three recorded attempts). Slack, hold and the port window pass. It stays in `signoff/pending`
   (`runs/r04_top_insertion.rst`).
 - The top's DRC covers only the windows that sign-off draws, 490 of its 2,450 10 um windows a run.
@@ -119,6 +122,7 @@ outside the checkout.
 | `make eco-sources`, `make eco-synth` | release 1.1: the patched RTL and bench in `build/eco/src`, and the patched RTL's synthesis |
 | `make eco-patch`, `make eco-test-checks` | the gate patch on release 1.0's routed netlist and its check, and the check refusing two bad patches |
 | `make eco-layout`, `make eco-gds`, `make eco-picture` | the ECO's stage `8_occupancy` on release 1.0's `7_eco`, its GDS and picture |
+| `make timing-profile` | the worst setup path of each path group at 943, 870 and 833 ps on the built layouts, with an SLVT swap trial, hold margins at FF and the SLVT share, in `build/profile` (record r11); it builds no layout |
 
 `make signoff` exits 1 when a step failed that `signoff/pending` does not list, and 0 when every failed step is
 listed there; a listed miss is still printed as failed. Today only `top-clock-report`'s insertion delay is listed.
@@ -133,8 +137,9 @@ records) for the build and `SIGNOFF_JOBS` (10) for sign-off; the own checks run 
 - `doc/design_review.rst`: the review table and what covers each case
 - `doc/integration.rst`: outline, pins, clock, budgets, reset, bumps, scan and the hand-off views
 - `doc/rebank.rst`: the rebank note with the macro map
-- `runs/`: the run tables and their records, release 1.1's ECO in `runs/r09_occupancy_eco.rst` and its clean
-  build, sign-off and release bars in `runs/r10_release_1_1.rst`
+- `runs/`: the run tables and their records, release 1.1's ECO in `runs/r09_occupancy_eco.rst`, its clean
+  build, sign-off and release bars in `runs/r10_release_1_1.rst`, and its timing profile for a faster speed grade
+  in `runs/r11_speed_grade_profile.rst`
 
 ![occupancy patch](doc/images/stevia_cls_occupancy_eco.png)
 
