@@ -21,8 +21,8 @@ TOP_FINAL_STAGE := 7_eco
 TOP_LATE_STAGES := 7_eco
 TOP_SIGNOFF_CONFIG := signoff/stevia_cls.toml
 CHECK_RTL = $(RTL)
-CHECK_BENCH = tb/cls_model.sv tb/stevia_tb.sv
-CHECK_SOURCES :=
+CHECK_BENCH = $(BENCH_10_FILES)
+CHECK_SOURCES := $(B)/bench_1.0/done
 CHECK_TOP_SYNTH = $(B)/stevia_cls/synth.v
 else ifeq ($(TOP_RELEASE),1.1)
 TOP_FINAL_STAGE := 8_occupancy

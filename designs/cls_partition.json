@@ -31,8 +31,8 @@
       "rtl/cls_update_engine.sv",
       "rtl/cls_result_format.sv",
       "rtl/stevia_cls.sv",
-      "tb/cls_model.sv",
-      "tb/stevia_tb.sv"
+      "build/bench_1.0/tb/cls_model.sv",
+      "build/bench_1.0/tb/stevia_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -54,7 +54,7 @@
     "instance": "dut.u_partition_0"
   },
   "spec": "doc/spec.rst",
-  "model": "tb/cls_model.sv",
+  "model": "build/bench_1.0/tb/cls_model.sv",
   "macros": [
     "fakeram_256x64"
   ],

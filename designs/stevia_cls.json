@@ -31,8 +31,8 @@
   "bench": {
     "top": "stevia_tb",
     "files": [
-      "tb/cls_model.sv",
-      "tb/stevia_tb.sv"
+      "build/bench_1.0/tb/cls_model.sv",
+      "build/bench_1.0/tb/stevia_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -53,7 +53,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "tb/cls_model.sv",
+  "model": "build/bench_1.0/tb/cls_model.sv",
   "macros": [
     "fakeram_256x64",
     "cls_partition"

@@ -31,8 +31,8 @@
   "bench": {
     "top": "stevia_tb",
     "files": [
-      "build/eco/src/tb/cls_model.sv",
-      "build/eco/src/tb/stevia_tb.sv"
+      "tb/cls_model.sv",
+      "tb/stevia_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -53,7 +53,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/eco/src/tb/cls_model.sv",
+  "model": "tb/cls_model.sv",
   "macros": [
     "fakeram_256x64",
     "cls_partition"

@@ -1,25 +1,69 @@
 # Release 1.1, the occupancy query, as an ECO on release 1.0's routed top.
-# The frozen RTL, bench and flow stay as they are; the patches under
-# eco/occupancy apply to copies in the build folder, and the ECO's own stage
-# writes 8_occupancy beside release 1.0's stages, from release 1.0's last
-# stage 7_eco.
+# The frozen RTL and flow stay as they are; the RTL patch under
+# eco/occupancy applies to a copy in the build folder, and the ECO's own
+# stage writes 8_occupancy beside release 1.0's stages, from release 1.0's
+# last stage 7_eco. tb/ holds release 1.1's bench, which is release 1.0's
+# with the three bench patches under eco/occupancy applied in order.
 
 ECO := $(B)/eco
-ECO_PATCHES := $(sort $(wildcard eco/occupancy/*.patch))
+ECO_RTL_PATCHES := eco/occupancy/rtl.patch
+ECO_BENCH_PATCHES := eco/occupancy/tb.patch eco/occupancy/tb_tables.patch eco/occupancy/tb_tables_lengths.patch
 ECO_RTL = $(patsubst rtl/%,$(ECO)/src/rtl/%,$(RTL))
-ECO_BENCH := $(ECO)/src/tb/cls_model.sv $(ECO)/src/tb/stevia_tb.sv
+ECO_BENCH := tb/cls_model.sv tb/stevia_tb.sv
 
-# patched copies of the RTL and bench
+# patched copies of the RTL; the bench is tb/ as it stands
 $(ECO)/src.stamp: FORCE
-	@$(STAMP) $@ $(RTL) tb/cls_model.sv tb/stevia_tb.sv $(ECO_PATCHES)
+	@$(STAMP) $@ $(RTL) $(ECO_RTL_PATCHES)
 
 $(ECO)/src/done: $(ECO)/src.stamp
 	rm -rf $(ECO)/src && mkdir -p $(ECO)/src
-	cp -r rtl tb $(ECO)/src/
-	@for patch in $(ECO_PATCHES); do \
+	cp -r rtl $(ECO)/src/
+	@for patch in $(ECO_RTL_PATCHES); do \
 	    patch -d $(ECO)/src -p1 --no-backup-if-mismatch < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
 	done
 	touch $@
+
+# Release 1.0's bench: tb/ with the three bench patches reversed, last
+# first. The copy must equal release 1.0's bench (commit e58ee6b) byte for
+# byte, by these SHA-256 sums.
+BENCH_10 := $(B)/bench_1.0
+BENCH_10_FILES := $(BENCH_10)/tb/cls_model.sv $(BENCH_10)/tb/stevia_tb.sv
+BENCH_10_SUMS := b0d6a9c211ef09617f57994887b81b1f9b3539f92136709cc5fcf38561488a66 \
+    50958373e7248d523668f8b0155a67e41ccb294d8e82fb954c36f2dd7591eb90
+
+# $(call bench_10,OUT,PATCHES): reverse PATCHES, in the order given, on a
+# copy of tb/ in OUT, and compare it with release 1.0's sums
+bench_10 = rm -rf $(1) && mkdir -p $(1) && cp -r tb $(1)/ \
+    && for patch in $(2); do \
+        patch -d $(1) -p1 -R --no-backup-if-mismatch < $$patch > /dev/null || { echo "bench-1.0: $$patch does not reverse"; exit 1; }; \
+    done \
+    && sums=($(BENCH_10_SUMS)) && files=($(1)/tb/cls_model.sv $(1)/tb/stevia_tb.sv) \
+    && for i in 0 1; do \
+        test "$$(sha256sum < $${files[$$i]} | cut -d' ' -f1)" = "$${sums[$$i]}" \
+            || { echo "bench-1.0: $${files[$$i]} differs from release 1.0's bench"; exit 1; }; \
+    done
+
+$(BENCH_10)/src.stamp: FORCE
+	@$(STAMP) $@ tb/cls_model.sv tb/stevia_tb.sv $(ECO_BENCH_PATCHES) -w "$(BENCH_10_SUMS)"
+
+$(BENCH_10)/done: $(BENCH_10)/src.stamp
+	@$(call bench_10,$(BENCH_10)/new,$(call reverse,$(ECO_BENCH_PATCHES)))
+	rm -rf $(BENCH_10)/tb && mv $(BENCH_10)/new/tb $(BENCH_10)/tb && rmdir $(BENCH_10)/new
+	@echo "bench-1.0: tb/ with $(words $(ECO_BENCH_PATCHES)) patches reversed equals release 1.0's bench"
+	touch $@
+
+reverse = $(if $(1),$(call reverse,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
+
+.PHONY: bench-1.0 bench-1.0-test-checks
+bench-1.0: $(BENCH_10)/done
+
+# The comparison must refuse a copy with one patch left applied.
+bench-1.0-test-checks: $(BENCH_10)/done
+	@mkdir -p $(BENCH_10)/cases
+	! ( $(call bench_10,$(BENCH_10)/cases/one_left,$(call reverse,$(wordlist 2,3,$(ECO_BENCH_PATCHES)))) ) \
+	    > $(BENCH_10)/cases/one_left.log 2>&1
+	grep -q "bench-1.0: .*/cls_model.sv differs from release 1.0's bench" $(BENCH_10)/cases/one_left.log
+	@echo "bench-1.0-test-checks: a copy with tb.patch left applied was refused"
 
 .PHONY: eco-sources
 eco-sources: $(ECO)/src/done

@@ -34,6 +34,9 @@ signoff_step() {
     [ $status -eq 0 ] && tail -n 1 "$log.out" | grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)"
 }
 
+# release 1.0's bench: tb/ with release 1.1's bench patches reversed
+step bench_1_0 make bench-1.0 bench-1.0-test-checks
+
 # function at both levels
 step function_partition signoff_step build/ci/function_partition signoff/cls_partition.toml \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci_cls_partition_function

@@ -13,6 +13,7 @@ package cls_model;
   localparam logic [3:0] OPCODE_INSERT = 4'd1;
   localparam logic [3:0] OPCODE_DELETE = 4'd2;
   localparam logic [3:0] OPCODE_SYNC = 4'd3;
+  localparam logic [3:0] OPCODE_OCCUPANCY = 4'd4;
 
   localparam logic [7:0] STATUS_INSERTED = 8'd1;
   localparam logic [7:0] STATUS_DELETED = 8'd2;
@@ -20,6 +21,7 @@ package cls_model;
   localparam logic [7:0] STATUS_NO_ROOM = 8'd4;
   localparam logic [7:0] STATUS_MALFORMED = 8'd5;
   localparam logic [7:0] STATUS_SYNC = 8'd6;
+  localparam logic [7:0] STATUS_OCCUPANCY = 8'd7;
   localparam logic [7:0] FLAG_SPLIT = 8'h10;
   localparam logic [7:0] FLAG_DISABLED = 8'h20;
   localparam logic [7:0] FLAG_KEPT = 8'h40;
@@ -149,6 +151,7 @@ package cls_model;
   class cls_reference;
 
     directory_t directory [TABLES];
+    bit swept [TABLES];
     logic [511:0] buckets [TABLES * BUCKETS];
     int version;
 
@@ -166,6 +169,7 @@ package cls_model;
     // alone, because a table is only read after the sweep that enables it.
     function void reset();
       for (int t = 0; t < TABLES; t++) directory[t] = '0;
+      for (int t = 0; t < TABLES; t++) swept[t] = 0;
       for (int i = 0; i < TABLES * BUCKETS; i++) buckets[i] = EMPTY_BUCKET;
       version = 0;
       bucket_log.delete();
@@ -217,6 +221,13 @@ package cls_model;
         for (int s = 0; s < SLOTS; s++)
           if (!is_empty(slot_at(table_index, b, s))) count++;
       return count;
+    endfunction
+
+    // the table that the background sweep clears next, or -1
+    function int sweep_target();
+      for (int t = 0; t < TABLES; t++)
+        if (!directory[t].enabled && !swept[t]) return t;
+      return -1;
     endfunction
 
     function int lowest_disabled();
@@ -314,12 +325,21 @@ package cls_model;
       end
     endfunction
 
-    // An enabled table starts empty, since it was swept while disabled.
+    // An enabled table starts empty, since the split waits for its sweep.
+    // A disabled one is swept again.
     function void directory_token(input int table_index, input directory_t value);
       step();
       if (value.enabled && !directory[table_index].enabled)
         for (int b = 0; b < BUCKETS; b++) write_bucket(table_index, b, EMPTY_BUCKET);
       write_directory(table_index, value);
+      swept[table_index] = value.enabled;
+    endfunction
+
+    // enable, swept and rule count of one table
+    function logic [12:0] table_state(input int table_index);
+      logic [10:0] count;
+      count = directory[table_index].enabled ? 11'(occupancy(table_index)) : 11'd0;
+      return {directory[table_index].enabled, swept[table_index], count};
     endfunction
 
     function report_t insert(input logic [15:0] tag, input logic [127:0] rule);
@@ -449,7 +469,10 @@ package cls_model;
       lengths_bad = (src_len_of(rule) > 6'd32) || (dst_len_of(rule) > 6'd32);
       report = '0;
       report.tag = tag;
-      if (opcode == OPCODE_INSERT && !lengths_bad) report = insert(tag, rule);
+      if (opcode == OPCODE_OCCUPANCY) begin
+        report.status = STATUS_OCCUPANCY;
+        report.location = table_state(rule[2:0]);
+      end else if (opcode == OPCODE_INSERT && !lengths_bad) report = insert(tag, rule);
       else if (opcode == OPCODE_DELETE && !lengths_bad) report = delete_rule(tag, rule);
       else if (opcode == OPCODE_SYNC) report.status = STATUS_SYNC;
       else report.status = STATUS_MALFORMED;

@@ -68,6 +68,9 @@ module stevia_tb;
     int lows_at_key;
     logic has_header;
     int beats;
+    logic simple;
+    int sweep_needed;
+    int sweep_credit;
   } report_entry_t;
 
   typedef struct packed {
@@ -140,6 +143,17 @@ module stevia_tb;
   int single_lows;
   int lows_at_report;
   int unreported_beats;
+
+  // Background sweep as far as the bench can follow it. A one-cycle booking
+  // with no packet outstanding is a clear, and one behind queries and syncs
+  // alone is a clear once their reports are taken off. Any other may be a
+  // clear too, so it only widens the margin for a query's swept bit.
+  int sweep_table;
+  int sweep_count;
+  int sweep_pending;
+  int sweep_slack;
+  int queries_checked;
+  int swept_judged;
   int queue_full_until;
   bit run_exempt;
 
@@ -194,6 +208,12 @@ module stevia_tb;
     unreported_beats = 0;
     queue_full_until = -1;
     run_exempt = 0;
+    sweep_table = -1;
+    sweep_count = 0;
+    sweep_pending = 0;
+    sweep_slack = 0;
+    queries_checked = 0;
+    swept_judged = 0;
     lookup_stream = 0;
     offer_valid = 0;
     offer_config = 0;
@@ -299,6 +319,55 @@ module stevia_tb;
     return model.version;
   endfunction
 
+  // one clear, on the table that the model sweeps next
+  function automatic void count_clear();
+    int t;
+    t = model.sweep_target();
+    if (t < 0) begin
+      sweep_slack++;
+      return;
+    end
+    if (t != sweep_table) begin
+      sweep_slack += sweep_count;
+      sweep_table = t;
+      sweep_count = 0;
+    end
+    sweep_count++;
+    if (sweep_count == BUCKETS) begin
+      model.swept[t] = 1;
+      sweep_table = -1;
+      sweep_count = 0;
+    end
+  endfunction
+
+  function automatic bit simple_period();
+    logic [3:0] opcode;
+    foreach (reports[i])
+      if (!reports[i].simple) return 0;
+    opcode = model.pending_header[119:116];
+    return !model.header_pending || opcode == OPCODE_SYNC || opcode == OPCODE_OCCUPANCY;
+  endfunction
+
+  function automatic void take_single_low();
+    if (reports.size() == 0 && unreported_beats == 0) begin
+      count_clear();
+    end else if (simple_period()) begin
+      sweep_pending++;
+    end else begin
+      sweep_slack += 1 + sweep_pending;
+      sweep_pending = 0;
+    end
+  endfunction
+
+  // uncounted clears after which a disabled table could be swept
+  function automatic int clears_needed(input int table_index);
+    int needed;
+    needed = 0;
+    for (int t = 0; t <= table_index; t++)
+      if (!model.directory[t].enabled && !model.swept[t]) needed += BUCKETS - (t == sweep_table ? sweep_count : 0);
+    return needed;
+  endfunction
+
   function automatic void check_lookup(input lookup_entry_t entry, input logic [47:0] data);
     int low;
     int high;
@@ -335,6 +404,7 @@ module stevia_tb;
   function automatic void check_report(input logic [47:0] data);
     report_entry_t entry;
     received_t record;
+    logic [12:0] expected;
     int reads;
     if (reports.size() == 0) begin
       fail($sformatf("report %h with no packet outstanding", data));
@@ -347,7 +417,33 @@ module stevia_tb;
     if (lookups.size() > 0 && lookups[0].cycle < entry.cycle)
       fail($sformatf("report %h left before the lookup %h of cycle %0d, which came before its key beat",
                      entry.report.tag, lookups[0].tag, lookups[0].cycle));
-    if (data[47:32] !== entry.report.tag || data[29:22] !== entry.report.status ||
+    // sweep accounting
+    sweep_slack = sweep_slack > entry.sweep_credit ? sweep_slack - entry.sweep_credit : 0;
+    if (entry.simple && sweep_pending > 0) sweep_pending--;
+    if (reports.size() == 0 && unreported_beats == 0) begin
+      repeat (sweep_pending) count_clear();
+      sweep_pending = 0;
+    end
+
+    // A disabled table's swept bit is judged unless uncounted bookings
+    // could have finished its sweep.
+    expected = entry.report.location;
+    if (entry.report.status == STATUS_OCCUPANCY) begin
+      queries_checked++;
+      if (verbose)
+        $display("cycle %0d: query %h needs %0d clears beyond those counted, margin %0d", cycle, entry.report.tag,
+                 entry.sweep_needed, sweep_slack + sweep_pending);
+      if (entry.sweep_needed >= 0 && sweep_slack + sweep_pending >= entry.sweep_needed && !$isunknown(data[11]))
+        expected[11] = data[11];
+      else
+        swept_judged++;
+      if (data[47:32] !== entry.report.tag || data[29:22] !== entry.report.status ||
+          data[21:13] !== entry.report.version[8:0] || data[12:0] !== expected)
+        fail($sformatf("occupancy: tag %h status %h version %0d enabled %b swept %b count %0d, expected tag %h status %h version %0d enabled %b swept %b count %0d",
+                       data[47:32], data[29:22], data[21:13], data[12], data[11], data[10:0], entry.report.tag,
+                       entry.report.status, entry.report.version % VERSIONS, expected[12], expected[11],
+                       expected[10:0]));
+    end else if (data[47:32] !== entry.report.tag || data[29:22] !== entry.report.status ||
         data[21:13] !== entry.report.version[8:0] || data[12:0] !== entry.report.location)
       fail($sformatf("report: tag %h status %h version %0d location %0d/%0d/%0d, expected tag %h status %h version %0d location %0d/%0d/%0d",
                      data[47:32], data[29:22], data[21:13], data[12:10], data[9:2], data[1:0],
@@ -419,6 +515,10 @@ module stevia_tb;
     single_lows = 0;
     lows_at_report = 0;
     h4_kind = -1;
+    sweep_table = -1;
+    sweep_count = 0;
+    sweep_pending = 0;
+    sweep_slack = 0;
   endfunction
 
   function automatic void take_transfer();
@@ -426,6 +526,8 @@ module stevia_tb;
     report_entry_t pending;
     report_t report;
     bit header_before;
+    logic [127:0] header;
+    bit was_open [TABLES];
     if (req_data[127:120] == TYPE_LOOKUP) begin
       entry.cycle = cycle;
       entry.tag = req_data[119:104];
@@ -438,6 +540,8 @@ module stevia_tb;
       return;
     end
     header_before = model.header_pending;
+    header = model.pending_header;
+    foreach (was_open[t]) was_open[t] = !model.directory[t].enabled && !model.swept[t];
     if (req_data[127:120] == TYPE_HEADER) headers_in_flight++;
     unreported_beats++;
     if (model.take_beat(req_data, report)) begin
@@ -447,6 +551,25 @@ module stevia_tb;
       pending.lows_at_key = single_lows;
       pending.has_header = (req_data[127:120] == TYPE_HEADER) || (req_data[127:120] == TYPE_KEY && header_before);
       pending.beats = (req_data[127:120] == TYPE_HEADER) ? 1 : (req_data[127:120] == TYPE_KEY && header_before) ? 2 : 1;
+      pending.simple = report.status == STATUS_SYNC || report.status == STATUS_OCCUPANCY;
+      pending.sweep_needed = -1;
+      if (report.status == STATUS_OCCUPANCY && !report.location[12] && !report.location[11])
+        pending.sweep_needed = clears_needed(header[78:76]);
+
+      // Bookings known not to be clears are taken off the margin at the
+      // report: the report itself, a merge's scan reads and the directory
+      // tokens. A split waits for its target's sweep, so the clears that
+      // the bench did not count on that table go too.
+      pending.sweep_credit = 0;
+      if (!pending.simple) pending.sweep_credit = 1 + report.scan_reads + report.status[4] + report.status[5];
+      foreach (was_open[t])
+        if (was_open[t] && model.directory[t].enabled) begin
+          pending.sweep_credit += BUCKETS - (t == sweep_table ? sweep_count : 0);
+          if (t == sweep_table) begin
+            sweep_table = -1;
+            sweep_count = 0;
+          end
+        end
       reports.push_back(pending);
       item_versions.push_back(report.version);
     end
@@ -489,7 +612,10 @@ module stevia_tb;
         if (!run_exempt && low_run != 1 && low_run != 4)
           fail($sformatf("req_ready was low for %0d cycles", low_run));
         last_low_run = run_exempt ? 0 : low_run;
-        if (low_run == 1) single_lows++;
+        if (low_run == 1) begin
+          single_lows++;
+          take_single_low();
+        end
         high_run = 0;
       end
       high_run++;
@@ -673,6 +799,41 @@ module stevia_tb;
                      received[index].scan_reads, buckets));
   endfunction
 
+  // A query carries random bits wherever the engine must not look.
+  task automatic query(input int table_index, input int gap = 0);
+    logic [127:0] bits;
+    bits = random_beat();
+    bits[2:0] = table_index[2:0];
+    send(OPCODE_OCCUPANCY, bits, gap);
+  endtask
+
+  task automatic query_all(input int gap = 0);
+    for (int t = 0; t < TABLES; t++) query(t, gap);
+  endtask
+
+  function automatic void expect_state(input logic [15:0] tag, input bit enabled, input bit swept, input int count);
+    int index;
+    logic [12:0] state;
+    state = {enabled, swept, count[10:0]};
+    index = find_received(tag);
+    if (index < 0) fail($sformatf("no report seen for %h", tag));
+    else if (received[index].status != STATUS_OCCUPANCY || received[index].location !== state)
+      fail($sformatf("query %h ended with status %h state %h, the run was written for state %h", tag,
+                     received[index].status, received[index].location, state));
+  endfunction
+
+  // the second packet's key beat came before the first one's report
+  function automatic void expect_overlap(input logic [15:0] first, input logic [15:0] second);
+    int first_index;
+    int second_index;
+    first_index = find_received(first);
+    second_index = find_received(second);
+    if (first_index < 0 || second_index < 0) fail($sformatf("no reports seen for %h and %h", first, second));
+    else if (received[second_index].key_cycle >= received[first_index].cycle)
+      fail($sformatf("packet %h was sent in cycle %0d, after the report of %h in cycle %0d", second,
+                     received[second_index].key_cycle, first, received[first_index].cycle));
+  endfunction
+
   function automatic void set_watchdog(input int length);
     watchdog_cycles = scenario_start + length;
   endfunction
@@ -699,6 +860,8 @@ module stevia_tb;
     $display("cycles %0d, lookups %0d (%0d hits), reports %0d, most version steps in one packet %0d",
              cycle, lookups_checked, hits_checked, reports_received, max_steps);
     if (max_steps > 7) fail($sformatf("model took %0d version steps for one packet", max_steps));
+    if (queries_checked > 0)
+      $display("occupancy queries %0d, swept bit judged in %0d", queries_checked, swept_judged);
     if (verbose)
       for (int t = 0; t < TABLES; t++)
         $display("table %0d: inserts %p, deletes %p, hits %p, merges or disables %0d", t, tally_insert[t],
@@ -1362,9 +1525,9 @@ module stevia_tb;
     queue_beat(key_beat(16'h0300, good));
     wait_quiet();
 
-    // opcodes outside 1 to 3
+    // opcodes outside 1 to 4
     opcodes[0] = 4'd0;
-    opcodes[1] = 4'd4;
+    opcodes[1] = 4'd5;
     opcodes[2] = 4'd7;
     opcodes[3] = 4'd15;
     foreach (opcodes[i]) send(opcodes[i], good, i % 2);
@@ -1606,6 +1769,356 @@ module stevia_tb;
     if (known_version < VERSIONS) fail($sformatf("the last report saw version %0d, short of the wrap", known_version));
   endtask
 
+  // Queries of every table between inserts, a split, deletes and a merge,
+  // some of them sent while the split or the merge is still running.
+  task automatic run_occupancy();
+    logic [127:0] anchor;
+    logic [127:0] moving [5];
+    logic [127:0] bits;
+    logic [15:0] split_tag;
+    logic [15:0] merge_tag;
+    logic [15:0] tags [4];
+    set_watchdog(9000);
+    lookup_stream = 1;
+    pulse_reset(8);
+    anchor = rule(ip(10, 12, 0, 0), 16, ip(20, 12, 0, 0), 16, 5001, 53, 17, 3'b000, 10);
+    moving[0] = rule(ip(10, 12, 3, 0), 24, ip(20, 12, 0, 0), 16, 5000, 53, 17, 3'b000, 40);
+    moving[1] = rule(ip(10, 12, 4, 0), 24, ip(20, 12, 0, 0), 16, 5000, 53, 17, 3'b000, 40);
+    moving[2] = rule(ip(10, 12, 3, 128), 25, ip(20, 12, 0, 0), 16, 5000, 53, 17, 3'b000, 30);
+    moving[3] = rule(ip(10, 12, 3, 4), 32, ip(20, 12, 0, 0), 16, 5000, 53, 17, 3'b000, 50);
+    moving[4] = rule(ip(10, 12, 3, 0), 26, ip(20, 12, 0, 0), 16, 5000, 53, 17, 3'b000, 45);
+
+    // every table disabled and not yet swept
+    query_all(1);
+    wait_quiet();
+
+    // table 0 enabled by the first split, then filled one rule at a time
+    insert(anchor);
+    query(0);
+    tags[0] = last_tag;
+    query(1, 2);
+    for (int i = 0; i < 4; i++) begin
+      insert(moving[i], i % 2);
+      query(0);
+    end
+    wait_quiet();
+    expect_state(tags[0], 1, 1, 1);
+    expect_state(last_tag, 1, 1, 5);
+
+    // The full bucket splits into table 1. The queries behind it must see
+    // every move, and the one with bad lengths and stray rule bits is still
+    // a query.
+    insert(moving[4]);
+    split_tag = last_tag;
+    query(1);
+    tags[0] = last_tag;
+    bits = random_beat();
+    bits[23:18] = 6'd63;
+    bits[17:12] = 6'd40;
+    bits[11:3] = 9'h1A5;
+    bits[2:0] = 3'd0;
+    send(OPCODE_OCCUPANCY, bits);
+    tags[1] = last_tag;
+    query(2, 1);
+    wait_quiet();
+    expect_status(split_tag, STATUS_INSERTED | FLAG_SPLIT);
+    expect_state(tags[0], 1, 1, 4);
+    expect_state(tags[1], 1, 1, 2);
+    expect_overlap(split_tag, tags[0]);
+    expect_overlap(split_tag, tags[1]);
+    query_all();
+
+    // deletes down to one rule in table 1, which is merged into table 0
+    remove(moving[1]);
+    query(1);
+    remove(moving[1], 1);
+    remove(moving[0]);
+    query(1, 2);
+    remove(moving[2]);
+    merge_tag = last_tag;
+    query(1);
+    tags[2] = last_tag;
+    query(0);
+    tags[3] = last_tag;
+    wait_quiet();
+    expect_status(merge_tag, STATUS_DELETED | FLAG_DISABLED);
+    expect_state(tags[2], 0, 0, 0);
+    expect_state(tags[3], 1, 1, 3);
+    expect_overlap(merge_tag, tags[2]);
+    query_all();
+
+    // the merged table is swept again
+    while (!model.swept[1] && cycle < scenario_start + 8000) @(negedge clk);
+    query(1);
+    tags[0] = last_tag;
+    wait_quiet();
+    expect_state(tags[0], 0, 1, 0);
+    wait_cycles(60);
+  endtask
+
+  // Rules left in table 0 across a short reset, and tables never enabled
+  // since power-up, must report a count of 0. The swept bits are followed
+  // until the sweep has passed every table.
+  task automatic run_occupancy_reset();
+    logic [127:0] rules [3];
+    set_watchdog(15000);
+    lookup_stream = 1;
+    pulse_reset(4);
+    for (int i = 0; i < 3; i++)
+      rules[i] = rule(ip(10, 14, i, 0), 16 + 4 * i, ip(20, 14, 0, 0), 16, 700 + i, 80, 6, 3'b000, 20 + i);
+    query_all();
+    for (int i = 0; i < 3; i++) insert(rules[i]);
+    query(0);
+    wait_quiet();
+    expect_state(last_tag, 1, 1, 3);
+    wait_cycles(20);
+
+    pulse_reset(4);
+    query_all();
+    for (int t = 0; t < TABLES; t++) begin
+      while (!model.swept[t] && cycle < scenario_start + 14000) @(negedge clk);
+      query(t);
+      if (t + 1 < TABLES) query(t + 1);
+      wait_quiet();
+    end
+    query_all();
+    wait_quiet();
+    for (int t = 0; t < TABLES; t++)
+      if (!model.swept[t]) fail($sformatf("table %0d was not seen swept after the reset", t));
+    wait_cycles(60);
+  endtask
+
+  // Table t of the all-tables run opens with a source length of 28 - 4t
+  // and takes rules of that length up to the one below the opening of
+  // table t - 1. No earlier table is compatible with them, so each rule
+  // goes to the table of its band.
+  function automatic int band_low(input int table_index);
+    return 28 - 4 * table_index;
+  endfunction
+
+  function automatic int band_high(input int table_index);
+    return table_index == 0 ? 32 : 31 - 4 * table_index;
+  endfunction
+
+  // the general rule matches every key that the specific one matches
+  function automatic bit covers(input logic [127:0] general, input logic [127:0] specific);
+    if (general[23:18] > specific[23:18] || general[17:12] > specific[17:12]) return 0;
+    if (((general[127:96] ^ specific[127:96]) & address_mask(general[23:18])) != 32'd0) return 0;
+    if (((general[95:64] ^ specific[95:64]) & address_mask(general[17:12])) != 32'd0) return 0;
+    return general[63:24] == specific[63:24];
+  endfunction
+
+  // Every table holds a full bucket and a rule at the complement address,
+  // so both values of every bucket bit are stored in every table. The
+  // rule in slot 0 of each full bucket outranks the rule that an earlier
+  // table holds for the same key, so a table with a stale maximum priority
+  // would be skipped. Destination lengths with bit 3 clear sit in slot 0
+  // of table 4. Table 7's full bucket is 0x20, and it is thinned last to
+  // one rule, which the merge scan must find there.
+  task automatic run_all_tables();
+    logic [7:0] pattern [TABLES] = '{8'h5A, 8'hA5, 8'h3C, 8'hC3, 8'h69, 8'h96, 8'h0F, 8'h20};
+    int order [SLOTS] = '{2, 0, 3, 1};
+    logic [127:0] opening [TABLES];
+    logic [127:0] stack [TABLES][SLOTS];
+    logic [127:0] early [TABLES];
+    logic [127:0] joint [TABLES];
+    directory_t mask [TABLES];
+    logic [127:0] candidate;
+    logic [31:0] keep;
+    logic [7:0] bucket;
+    bit covered;
+    int s;
+    int deadline;
+    set_watchdog(17000);
+    lookup_stream = 1;
+    pulse_reset(8);
+
+    // one opening split per table, each waiting for its sweep
+    for (int t = 0; t < TABLES; t++) begin
+      opening[t] = rule($urandom, band_low(t), $urandom, 0, 4000 + t, 4100 + t, t, 3'b000, 1 + t);
+      mask[t] = mask_of(opening[t]);
+      opening[t] = in_bucket(opening[t], mask[t], ~pattern[t]);
+      insert(opening[t]);
+    end
+
+    // Full buckets, slot 0 first in priority. No slot may match every key
+    // of a slot behind it, or that slot would never answer a lookup.
+    for (int t = 0; t < TABLES; t++)
+      for (s = 0; s < SLOTS; s++) begin
+        for (int attempt = 0; attempt < 64; attempt++) begin
+          candidate = s == 0 ? random_beat() : stack[t][0];
+          keep = address_mask(band_low(t));
+          candidate[127:96] = (candidate[127:96] & keep) | ($urandom & ~keep);
+          candidate[95:64] = $urandom;
+          candidate[23:18] = band_low(t) + (s + t) % (band_high(t) - band_low(t) + 1);
+          candidate[17:12] = (5 * t + 11 * s + 3) % 33;
+          candidate[11:9] = 3'b000;
+          candidate[8:0] = s == 0 ? 110 + 20 * t : 20 * t + 60 - 10 * s;
+          if (s == 0) candidate = in_bucket(candidate, mask[t], pattern[t]);
+          covered = 0;
+          for (int above = 0; above < s; above++)
+            if (covers(stack[t][above], candidate)) covered = 1;
+          if (!covered) break;
+        end
+        stack[t][s] = candidate;
+      end
+
+    // the earlier table's rule for each slot 0 rule's key, in a bucket of its own
+    for (int t = 1; t < TABLES; t++) begin
+      for (int attempt = 0; attempt < 64; attempt++) begin
+        candidate = stack[t][0];
+        keep = address_mask(stack[t][0][23:18]);
+        candidate[127:96] = (candidate[127:96] & keep) | ($urandom & ~keep);
+        candidate[23:18] = band_low(t - 1) + $urandom_range(0, band_high(t - 1) - band_low(t - 1));
+        candidate[17:12] = $urandom_range(0, 32);
+        candidate[8:0] = 100 + 20 * t;
+        bucket = bucket_of(candidate[127:24], mask[t - 1]);
+        if (bucket != pattern[t - 1] && bucket != 8'(~pattern[t - 1])) break;
+      end
+      early[t] = candidate;
+      joint[t] = candidate;
+      if (stack[t][0][17:12] > candidate[17:12]) joint[t][17:12] = stack[t][0][17:12];
+    end
+
+    for (int t = 0; t < TABLES; t++) begin
+      foreach (order[i]) insert(stack[t][order[i]]);
+      if (t > 0) begin
+        insert(early[t]);
+        focus.push_back(joint[t]);
+        focus_table.push_back(-1);
+      end
+    end
+    wait_quiet();
+
+    // the model holds every rule where the run meant it to be
+    for (int t = 0; t < TABLES; t++) begin
+      if (model.slot_at(t, 8'(~pattern[t]), 0) !== opening[t])
+        fail($sformatf("table %0d: opening rule not in slot 0 of bucket %h", t, ~pattern[t]));
+      for (s = 0; s < SLOTS; s++)
+        if (model.slot_at(t, pattern[t], s) !== stack[t][s])
+          fail($sformatf("table %0d: bucket %h slot %0d does not hold the rule placed for it", t, pattern[t], s));
+      if (t > 0 && holder(early[t]) != t - 1)
+        fail($sformatf("the rule for key %0d is in table %0d, not %0d", t, holder(early[t]), t - 1));
+    end
+
+    // lookups alone, on every rule and every joint key
+    refocus();
+    for (int t = 1; t < TABLES; t++) begin
+      focus.push_back(joint[t]);
+      focus_table.push_back(-1);
+    end
+    wait_cycles(800);
+
+    // table 7 down to its rule in bucket 0x20, then empty
+    remove(opening[7]);
+    for (s = SLOTS - 1; s > 0; s--) remove(stack[7][s], s % 2);
+
+    // A scan that misses bucket 0x20 never ends, so the merge gets a
+    // deadline well short of the report timeout.
+    deadline = cycle + 1000;
+    while ((config_beats.size() > 0 || reports.size() > 0) && cycle < deadline) @(negedge clk);
+    if (config_beats.size() > 0 || reports.size() > 0) fail("the merge of table 7 did not find its rule in bucket 0x20");
+    wait_quiet();
+    expect_status(last_tag, STATUS_DELETED | FLAG_KEPT);
+    expect_scan(last_tag, int'(pattern[7]) + 1);
+    wait_cycles(200);
+    remove(stack[7][0]);
+    wait_quiet();
+    expect_status(last_tag, STATUS_DELETED | FLAG_DISABLED);
+    wait_cycles(60);
+  endtask
+
+  // Tables 0 to 3 open with source lengths of 28, 24, 20 and 8, and table 2
+  // with a destination length of 14, so that its hash takes destination bit
+  // 18 and its rules set that bit. Slot 2 of two full buckets of table 3
+  // holds rules of source length 10 and 14. Each probe key differs from its
+  // slot 2 rule in source bit 18 alone, just past the first length and just
+  // inside the second, so it must hit the first rule and miss the second.
+  // Then the first bucket overflows, and the split moves its rules from
+  // table 3 to table 4 past table 0, which must leave them alone.
+  task automatic run_prefix_compare();
+    int lengths [2] = '{10, 14};
+    logic [7:0] buckets [2] = '{8'h3A, 8'hC5};
+    logic [127:0] opening [4];
+    logic [127:0] held [2][SLOTS - 1];
+    logic [127:0] member;
+    logic [127:0] probe [2];
+    directory_t mask;
+    logic [31:0] sources [2];
+    logic [127:0] extra;
+    set_watchdog(12000);
+    lookup_stream = 1;
+    pulse_reset(8);
+
+    // opening splits
+    opening[0] = rule($urandom, 28, $urandom, 0, 1300, 1301, 6, 3'b000, 10);
+    opening[1] = rule($urandom, 24, $urandom, 0, 1300, 1301, 6, 3'b000, 11);
+    opening[2] = rule($urandom, 20, $urandom | 32'h0004_0000, 14, 1300, 1301, 6, 3'b000, 12);
+    opening[3] = rule($urandom, 8, $urandom, 0, 1300, 1301, 6, 3'b000, 13);
+    foreach (opening[t]) begin
+      insert(opening[t]);
+      wait_quiet();
+      expect_status(last_tag, STATUS_INSERTED | FLAG_SPLIT);
+    end
+
+    // table 2 rules with destination bit 18 set and clear
+    member = rule($urandom, 22, $urandom | 32'h0004_0000, 15, 1302, 1303, 17, 3'b000, 40);
+    insert(member);
+    member[82] = 1'b0;
+    member[8:0] = 9'd41;
+    insert(member);
+
+    // table 3 buckets, slot 2 in priority
+    mask = mask_of(opening[3]);
+    for (int i = 0; i < 2; i++) begin
+      sources[i] = $urandom;
+      for (int s = 0; s < SLOTS - 1; s++) begin
+        held[i][s] = rule(sources[i] ^ (32'h8000_0000 >> s), s == 2 ? lengths[i] : 12 + 2 * s, $urandom, 4 * i + s,
+                          1400 + s, 1500 + i, 0, 3'b000, 200 - 40 * s);
+        held[i][s] = in_bucket(held[i][s], mask, buckets[i]);
+        insert(held[i][s], s % 2);
+      end
+      probe[i] = held[i][2];
+      probe[i][114] = ~probe[i][114];
+      probe[i][23:12] = {6'd32, 6'd32};
+    end
+    wait_quiet();
+    for (int i = 0; i < 2; i++)
+      for (int s = 0; s < SLOTS - 1; s++)
+        if (model.slot_at(3, buckets[i], s) !== held[i][s])
+          fail($sformatf("table 3: bucket %h slot %0d does not hold the rule placed for it", buckets[i], s));
+
+    // lookups on the probes and on every rule
+    refocus();
+    for (int repeat_count = 0; repeat_count < 4; repeat_count++)
+      foreach (probe[i]) begin
+        focus.push_back(probe[i]);
+        focus_table.push_back(-1);
+      end
+    wait_cycles(400);
+
+    // split of the first bucket
+    for (int s = SLOTS - 1; s <= SLOTS; s++) begin
+      extra = rule(sources[0] ^ (32'h8000_0000 >> s), 16, $urandom, 8, 1400 + s, 1500, 0, 3'b000, 200 - 40 * s);
+      insert(in_bucket(extra, mask, buckets[0]));
+      wait_quiet();
+    end
+    expect_status(last_tag, STATUS_INSERTED | FLAG_SPLIT);
+    for (int s = 0; s < SLOTS - 1; s++)
+      if (holder(held[0][s]) != 4) fail($sformatf("rule %0d of bucket %h is in table %0d, not 4", s, buckets[0],
+                                                  holder(held[0][s])));
+
+    // Keys equal to the moved rules hash as the rules do in every table.
+    refocus();
+    for (int s = 0; s < SLOTS - 1; s++) begin
+      extra = held[0][s];
+      extra[23:12] = {6'd32, 6'd32};
+      focus.push_back(extra);
+      focus_table.push_back(-1);
+    end
+    wait_cycles(300);
+  endtask
+
   task automatic run_scenario(input string name);
     scenario_start = cycle + 1;
     check_booking = 1;
@@ -1626,6 +2139,10 @@ module stevia_tb;
       "prefix_lengths": run_prefix_lengths();
       "merge_scan": run_merge_scan();
       "version_wrap": run_version_wrap();
+      "occupancy": run_occupancy();
+      "occupancy_reset_e1": run_occupancy_reset();
+      "all_tables": run_all_tables();
+      "prefix_compare": run_prefix_compare();
       default: begin
         $display("BENCH FAIL unknown test %s", name);
         $finish;

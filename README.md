@@ -84,6 +84,12 @@ check; constraints by mode; the clock entry at the notch and the scripted trunk;
 
 Open:
 
+- Release 2.0, the 1.2 GHz speed grade of release 1.1 (levels `cls_partition_1g2` and `stevia_cls_1g2`): its locked
+  limits are in `signoff/` and its bench is `tb/`, which now holds release 1.1's bench (release 1.0's with the three
+  bench patches of `eco/occupancy` applied). Release 1.1 reads `tb/` as it stands and release 1.0 a copy with the
+  three patches reversed (`make bench-1.0`), which equals release 1.0's bench byte for byte. With these sources,
+  `signoff run --only lock,design,bench` passed at `cls_partition`, `stevia_cls` and `stevia_cls_eco` (record r12).
+  The grade's own configurations, constraints and layouts are not built yet.
 - The top's insertion delay, 303.9 ps at SS by the flow and 311.6 ps by sign-off, against 300 ps (487 ps before the
   three recorded attempts). Slack, hold and the port window pass. It stays in `signoff/pending`
   (`runs/r04_top_insertion.rst`).
@@ -119,7 +125,8 @@ outside the checkout.
 | `make plan-compare` | the workload on the built memory and on the 256x128 plan's, compared cycle by cycle |
 | `make scan-shift`, `make xcheck` | scan flush of every chain, four-state run after reset |
 | `make top-clock-report`, `make top-flat-timing` | the top's insertion delay and port window, timing across both levels |
-| `make eco-sources`, `make eco-synth` | release 1.1: the patched RTL and bench in `build/eco/src`, and the patched RTL's synthesis |
+| `make eco-sources`, `make eco-synth` | release 1.1: the patched RTL in `build/eco/src`, and the patched RTL's synthesis |
+| `make bench-1.0` | release 1.0's bench in `build/bench_1.0/tb`: `tb/` with release 1.1's three bench patches reversed, compared with release 1.0's by SHA-256 |
 | `make eco-patch`, `make eco-test-checks` | the gate patch on release 1.0's routed netlist and its check, and the check refusing two bad patches |
 | `make eco-layout`, `make eco-gds`, `make eco-picture` | the ECO's stage `8_occupancy` on release 1.0's `7_eco`, its GDS and picture |
 | `make timing-profile` | the worst setup path of each path group at 943, 870 and 833 ps on the built layouts, with an SLVT swap trial, hold margins at FF and the SLVT share, in `build/profile` (record r11); it builds no layout |
@@ -139,7 +146,7 @@ records) for the build and `SIGNOFF_JOBS` (10) for sign-off; the own checks run 
 - `doc/rebank.rst`: the rebank note with the macro map
 - `runs/`: the run tables and their records, release 1.1's ECO in `runs/r09_occupancy_eco.rst`, its clean
   build, sign-off and release bars in `runs/r10_release_1_1.rst`, and its timing profile for a faster speed grade
-  in `runs/r11_speed_grade_profile.rst`
+  in `runs/r11_speed_grade_profile.rst`, and release 2.0 in `runs/r12_speed_grade.rst`
 
 ![occupancy patch](doc/images/stevia_cls_occupancy_eco.png)
 
