@@ -10,12 +10,27 @@ SHELL := /bin/bash
 
 B := build
 
-# The top's release that make signoff, make handoff and the own checks
-# judge. Release 1.1 is the occupancy ECO on release 1.0's routed top, and
-# TOP_RELEASE=1.0 judges release 1.0's top alone. Each release keeps its
-# own checks and hand-off folders, and the own checks read its RTL, bench,
-# synthesized top and last stage.
+# The release that make signoff, make handoff and the own checks judge.
+# Release 2.0 is the 1.2 GHz speed grade, its own levels cls_partition_1g2
+# and stevia_cls_1g2 built again from release 1.1's RTL with the grade's
+# patches. Release 1.1 is the occupancy ECO on release 1.0's routed top, and
+# TOP_RELEASE=1.0 judges release 1.0's top alone; both share the partition
+# cls_partition. Each release keeps its own checks and hand-off folders, and
+# the own checks read its RTL, bench, synthesized top and last stage.
 TOP_RELEASE ?= 1.1
+# the modules of every level: a speed grade's levels keep the module names
+PART_MODULE := cls_partition
+TOP_MODULE := stevia_cls
+MODULE_cls_partition_1g2 := $(PART_MODULE)
+MODULE_stevia_cls_1g2 := $(TOP_MODULE)
+module = $(or $(MODULE_$(1)),$(1))
+ifeq ($(TOP_RELEASE),2.0)
+LEVEL_SUFFIX := _1g2
+else
+LEVEL_SUFFIX :=
+endif
+PARTITION := $(PART_MODULE)$(LEVEL_SUFFIX)
+TOP := $(TOP_MODULE)$(LEVEL_SUFFIX)
 ifeq ($(TOP_RELEASE),1.0)
 TOP_FINAL_STAGE := 7_eco
 TOP_LATE_STAGES := 7_eco
@@ -34,8 +49,17 @@ CHECK_SOURCES := $(B)/eco/src/done
 CHECK_TOP_SYNTH = $(ECO_SYNTH)/synth.v
 TOP_RELEASE_FILES = $(ECO_SYNTH)/synth.v $(ECO_PATCH)/synth/synth.v
 TOP_RELEASE_FOLDERS = $(ECO) $(ECO_SYNTH)
+else ifeq ($(TOP_RELEASE),2.0)
+TOP_FINAL_STAGE := 7_eco
+TOP_LATE_STAGES := 7_eco
+TOP_SIGNOFF_CONFIG := signoff/stevia_cls_1g2.toml
+CHECK_RTL = $(GRADE_RTL)
+CHECK_BENCH = tb/cls_model.sv tb/stevia_tb.sv
+CHECK_SOURCES := $(B)/grade/src/done
+CHECK_TOP_SYNTH = $(B)/$(TOP)/synth.v
+TOP_RELEASE_FOLDERS = $(B)/grade
 else
-$(error TOP_RELEASE is 1.0 or 1.1, not $(TOP_RELEASE))
+$(error TOP_RELEASE is 1.0, 1.1 or 2.0, not $(TOP_RELEASE))
 endif
 TOP_SIGNOFF_NAME := $(basename $(notdir $(TOP_SIGNOFF_CONFIG)))
 CHECKS := $(B)/checks_$(TOP_RELEASE)
@@ -44,8 +68,6 @@ include tools/tools.mk
 -include mk/*.mk
 
 RTL ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
-PARTITION := cls_partition
-TOP := stevia_cls
 STAMP := scripts/stamp.sh
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 LATE_STAGES := clock route finish eco views
@@ -65,14 +87,17 @@ $(B)/release/macros.tcl: $(B)/release/release.stamp
 release: $(B)/release/macros.tcl
 
 # synthesis
+# A level reads the RTL, or its own sources where RTL_level names them.
+level_rtl = $(or $(RTL_$(1)),$(RTL))
+
 $(B)/%/synth.stamp: FORCE | $(B)/release/macros.tcl
-	@$(STAMP) $@ tools/synth.tcl tools/tools.mk $(wildcard constraints/$*.*.sdc) $(RTL) \
-	    $(B)/release/macros.tcl $(SYNTH_INPUTS_$*) -w "$(RTL)" -w "$(SYNTH_ARGS_$*)"
+	@$(STAMP) $@ tools/synth.tcl tools/tools.mk $(wildcard constraints/$*.*.sdc) $(call level_rtl,$*) \
+	    $(B)/release/macros.tcl $(SYNTH_INPUTS_$*) -w "$(call level_rtl,$*)" -w "$(SYNTH_ARGS_$*)"
 
 $(B)/%/synth.v: $(B)/%/synth.stamp
 	@mkdir -p $(@D)
-	printf '%s\n' $(RTL) > $(@D)/sources.f
-	$(call run,$(SYNTH) top=$* out=$(@D) sdc=constraints/$*.func.sdc sources=$(@D)/sources.f $(SYNTH_ARGS_$*),$(@D)/synth.log)
+	printf '%s\n' $(call level_rtl,$*) > $(@D)/sources.f
+	$(call run,$(SYNTH) top=$(call module,$*) out=$(@D) sdc=constraints/$*.func.sdc sources=$(@D)/sources.f $(SYNTH_ARGS_$*),$(@D)/synth.log)
 	@$(SYNTH_SUMMARY) $(@D)/synth.log
 
 .PHONY: synth
@@ -82,7 +107,7 @@ synth: $(B)/$(PARTITION)/synth.v
 # A level's extra inputs (STAGE_INPUTS_level) are set by level and never
 # on one target, since a target's own value passes to every stage it
 # depends on, and a stamp would then differ with the goal make came from.
-FLOW_ENV = FLOW_BLOCK=$* FLOW_OUT=$(B)/$*
+FLOW_ENV = FLOW_BLOCK=$(call module,$*) FLOW_LEVEL=$* FLOW_OUT=$(B)/$*
 FLOW_INPUTS = $(FLOW_LIB_EARLY) $(filter-out $(LATE_STAGES:%=flow/$*/%.tcl),$(sort $(wildcard flow/$*/*.tcl))) \
     $(wildcard constraints/$*.*.sdc) $(B)/release/macros.tcl $(STAGE_INPUTS_$*)
 
@@ -182,11 +207,11 @@ $(VIEWS)/routed.stamp: FORCE | $(B)/$(PARTITION)/$(FINAL_STAGE).gds
 
 $(VIEWS)/routed.done: $(VIEWS)/routed.stamp
 	@for corner in $(VIEW_CORNERS); do \
-	    FLOW_BLOCK=$(PARTITION) FLOW_OUT=$(B)/$(PARTITION) FLOW_STAGE=$(FINAL_STAGE) FLOW_CORNERS=$$corner FLOW_ALL_CORNERS="$(VIEW_CORNERS)" \
+	    FLOW_BLOCK=$(PART_MODULE) FLOW_LEVEL=$(PARTITION) FLOW_OUT=$(B)/$(PARTITION) FLOW_STAGE=$(FINAL_STAGE) FLOW_CORNERS=$$corner FLOW_ALL_CORNERS="$(VIEW_CORNERS)" \
 	        $(PNR) flow/lib/views.tcl > $(VIEWS)/routed_$$corner.log 2>&1 || { tail -n 30 $(VIEWS)/routed_$$corner.log; exit 1; }; \
-	    cp $(B)/$(PARTITION)/$(FINAL_STAGE).spef $(VIEWS)/$(PARTITION)_$$(echo $$corner | tr A-Z a-z).spef.new; \
+	    cp $(B)/$(PARTITION)/$(FINAL_STAGE).spef $(VIEWS)/$(PART_MODULE)_$$(echo $$corner | tr A-Z a-z).spef.new; \
 	done
-	cp $(B)/$(PARTITION)/$(FINAL_STAGE).gds $(VIEWS)/$(PARTITION).gds.new
+	cp $(B)/$(PARTITION)/$(FINAL_STAGE).gds $(VIEWS)/$(PART_MODULE).gds.new
 	@for file in $(VIEWS)/*.new; do mv $$file $${file%.new}; done
 	@grep -h "^views:" $(VIEWS)/routed_*.log
 	touch $@
@@ -213,7 +238,7 @@ layout_files = $(B)/$(1)/synth.v $(foreach stage,1_floorplan 2_place 3_clock,$(a
     $(B)/$(1)/$(lastword 6_final $(2)).gds
 WITHDRAWN_FILES = $(call layout_files,$(PARTITION),$(filter-out 6_final,$(FINAL_STAGE))) \
     $(call layout_files,$(TOP),$(TOP_LATE_STAGES)) $(TOP_RELEASE_FILES) \
-    $(addprefix $(VIEWS)/$(PARTITION),.gds .lef .sdc .v $(foreach corner,_ss _tt _ff,$(corner).lib $(corner).spef)) \
+    $(addprefix $(VIEWS)/$(PART_MODULE),.gds .lef .sdc .v $(foreach corner,_ss _tt _ff,$(corner).lib $(corner).spef)) \
     $(TOP_VIEW_FILES) $(TOP_VIEWS)/cls_partition.gds \
     $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))) \
     $(SCAN)/netlists/$(PARTITION).v $(SCAN)/netlists/$(TOP).v $(foreach run,synth layout,$(XCHECK)/$(run)/$(PARTITION).v $(XCHECK)/$(run)/$(TOP).v) \
@@ -275,7 +300,7 @@ test-late-checks: $(B)/$(PARTITION)/3_clock.odb
 # equivalence of the placed netlist with the RTL, in function
 .PHONY: equiv
 equiv: $(B)/$(PARTITION)/2_place.odb
-	$(call run,$(EQUIV_NETLIST) $(PARTITION) $(B)/$(PARTITION)/2_place.v $(B)/$(PARTITION)/stages \
+	$(call run,$(EQUIV_NETLIST) $(PART_MODULE) $(B)/$(PARTITION)/2_place.v $(B)/$(PARTITION)/stages \
 	    $(B)/$(PARTITION)/sources.f $(B)/$(PARTITION)/equiv,$(B)/$(PARTITION)/equiv.log)
 	@grep -h "Verdict" $(B)/$(PARTITION)/equiv.log | sed 's/.*Verdict/Verdict/' | cut -c1-100
 

@@ -28,7 +28,7 @@ byte the copy that ``make eco-sources`` wrote before.
   ``tb.patch`` left applied.
 
 ``signoff run signoff/NAME.toml --only lock,design,bench -j 4`` on the
-working tree of the commit that adds this record, 06:09 to 06:13 on
+working tree of the commit that adds this record, 05:56 to 05:59 on
 2026-12-25, each with its
 own ``--out``::
 

@@ -1,7 +1,9 @@
 # Bump feed points of the top for sign-off's power.sources, from the
 # floorplan: FLOW_OUT names the build folder, TOP_SOURCES the file to write
 source flow/lib/libraries.tcl
-source flow/stevia_cls/setup.tcl
+# the top level whose scripts apply: stevia_cls, or a speed grade's
+set level_name [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : "stevia_cls"}]
+source flow/$level_name/setup.tcl
 read_db $::env(FLOW_OUT)/1_floorplan.odb
 
 set block [ord::get_db_block]

@@ -3,8 +3,10 @@
 source flow/lib/libraries.tcl
 source flow/lib/checks.tcl
 source flow/lib/scan.tcl
-source flow/stevia_cls/setup.tcl
-source flow/stevia_cls/ports.tcl
+# the top level whose scripts apply: stevia_cls, or a speed grade's
+set level_name [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : "stevia_cls"}]
+source flow/$level_name/setup.tcl
+source flow/$level_name/ports.tcl
 
 # limits
 set channel_limit 12.0

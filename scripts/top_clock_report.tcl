@@ -9,8 +9,10 @@ set insertion_limit [expr {[info exists ::env(TOP_INSERTION_LIMIT)] ? $::env(TOP
 set block_name stevia_cls
 source flow/lib/corners.tcl
 source flow/lib/timing.tcl
-source flow/stevia_cls/setup.tcl
-source flow/stevia_cls/ports.tcl
+# the top level whose scripts apply: stevia_cls, or a speed grade's
+set level_name [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : "stevia_cls"}]
+source flow/$level_name/setup.tcl
+source flow/$level_name/ports.tcl
 
 read_db $database
 set ::clock_tree_built 1

@@ -4,6 +4,8 @@
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
+# the top level whose constraints apply: stevia_cls, or a speed grade's
+set level_name [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : "stevia_cls"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 proc input {name} {
@@ -15,7 +17,7 @@ proc input {name} {
 }
 
 foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PARTITION_NETLIST FLAT_PARTITION_SPEF} { input $::env($name) }
-input constraints/stevia_cls.$mode.sdc
+input constraints/$level_name.$mode.sdc
 source [input build/release/macros.tcl]
 
 # libraries of the corner
@@ -43,7 +45,7 @@ foreach copy $copies {
 }
 
 set ::clock_tree_built 1
-read_sdc [input constraints/stevia_cls.$mode.sdc]
+read_sdc [input constraints/$level_name.$mode.sdc]
 set_propagated_clock [all_clocks]
 
 # reports

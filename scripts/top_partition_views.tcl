@@ -4,7 +4,9 @@ set stage $::env(VIEW_STAGE)
 set out $::env(VIEW_OUT)
 set platform $::env(FLOW_HOME)/platforms/asap7
 source build/release/macros.tcl
-source flow/cls_partition/setup.tcl
+# the partition level whose scripts and build apply: cls_partition, or a speed grade's
+set level_name [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : "cls_partition"}]
+source flow/$level_name/setup.tcl
 
 # libraries of the corner
 # A session holds one corner, because with several loaded every view took the
@@ -24,7 +26,7 @@ foreach vt {RVT LVT SLVT} {
 }
 foreach lib $release_libs { read_liberty $lib }
 
-read_db build/cls_partition/$stage.odb
+read_db build/$level_name/$stage.odb
 
 # constraints
 # The driving cell names the slow library, and write_timing_model would count

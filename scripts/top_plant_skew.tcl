@@ -3,8 +3,10 @@
 set out $::env(FLOW_OUT)
 set block_name stevia_cls
 source flow/lib/corners.tcl
-source flow/stevia_cls/setup.tcl
-source flow/stevia_cls/ports.tcl
+# the top level whose scripts apply: stevia_cls, or a speed grade's
+set level_name [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : "stevia_cls"}]
+source flow/$level_name/setup.tcl
+source flow/$level_name/ports.tcl
 
 read_db $out/3_clock.odb
 set block [ord::get_db_block]

@@ -1,6 +1,8 @@
 # Timing and constraint checks of a stage after the clock tree in one more
 # mode, on the stage's routes where it has them
 set block_name $::env(FLOW_BLOCK)
+# a level other than the module (a speed grade) keeps its scripts under its own name
+set level_name [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : $block_name}]
 set out $::env(FLOW_OUT)
 set stage $::env(FLOW_STAGE)
 set mode $::env(FLOW_MODE)
@@ -8,7 +10,7 @@ source flow/lib/corners.tcl
 source flow/lib/constraints.tcl
 source flow/lib/checks.tcl
 source flow/lib/timing.tcl
-source flow/$block_name/setup.tcl
+source flow/$level_name/setup.tcl
 
 read_db $out/$stage.odb
 set ::clock_tree_built 1

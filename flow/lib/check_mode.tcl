@@ -1,12 +1,14 @@
 # Constraint checks of a saved stage in one more mode
 set block_name $::env(FLOW_BLOCK)
+# a level other than the module (a speed grade) keeps its scripts under its own name
+set level_name [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : $block_name}]
 set out $::env(FLOW_OUT)
 set stage $::env(FLOW_STAGE)
 set mode $::env(FLOW_MODE)
 source flow/lib/libraries.tcl
 source flow/lib/constraints.tcl
 source flow/lib/checks.tcl
-source flow/$block_name/setup.tcl
+source flow/$level_name/setup.tcl
 
 read_db $out/$stage.odb
 read_constraints [set sdc_$mode]

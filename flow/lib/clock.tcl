@@ -1,6 +1,8 @@
 # Clock stage: register tree, the block's own macro branch, then setup and
 # hold repair on the built tree and legal placement
 set block_name $::env(FLOW_BLOCK)
+# a level other than the module (a speed grade) keeps its scripts under its own name
+set level_name [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : $block_name}]
 set out $::env(FLOW_OUT)
 source flow/lib/corners.tcl
 source flow/lib/constraints.tcl
@@ -8,8 +10,8 @@ source flow/lib/checks.tcl
 source flow/lib/netlist_checks.tcl
 source flow/lib/save.tcl
 source flow/lib/timing.tcl
-source flow/$block_name/setup.tcl
-source flow/$block_name/clock.tcl
+source flow/$level_name/setup.tcl
+source flow/$level_name/clock.tcl
 
 read_db $out/2_place.odb
 read_constraints $sdc_func

@@ -1,6 +1,8 @@
 # Finishing stage: fill, supplies, the final database, DEF and netlist, then
 # extracted timing of the result
 set block_name $::env(FLOW_BLOCK)
+# a level other than the module (a speed grade) keeps its scripts under its own name
+set level_name [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : $block_name}]
 set out $::env(FLOW_OUT)
 set source_stage $::env(FLOW_SOURCE)
 set stage $::env(FLOW_STAGE)
@@ -10,7 +12,7 @@ source flow/lib/checks.tcl
 source flow/lib/netlist_checks.tcl
 source flow/lib/save.tcl
 source flow/lib/timing.tcl
-source flow/$block_name/setup.tcl
+source flow/$level_name/setup.tcl
 
 read_db $out/$source_stage.odb
 set ::clock_tree_built 1

@@ -1,13 +1,15 @@
 # Placement stage: first placement, scan chains by location, timing-driven
 # placement, repair and legal placement, then the stage's checks
 set block_name $::env(FLOW_BLOCK)
+# a level other than the module (a speed grade) keeps its scripts under its own name
+set level_name [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : $block_name}]
 set out $::env(FLOW_OUT)
 source flow/lib/libraries.tcl
 source flow/lib/constraints.tcl
 source flow/lib/checks.tcl
 source flow/lib/scan.tcl
 source flow/lib/save.tcl
-source flow/$block_name/setup.tcl
+source flow/$level_name/setup.tcl
 
 read_db $out/1_floorplan.odb
 read_constraints $sdc_func

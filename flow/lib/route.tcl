@@ -1,6 +1,8 @@
 # Routing stage: global route with a look at congestion and timing, repair
 # on the global routes, detailed route and the antenna check
 set block_name $::env(FLOW_BLOCK)
+# a level other than the module (a speed grade) keeps its scripts under its own name
+set level_name [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : $block_name}]
 set out $::env(FLOW_OUT)
 source flow/lib/corners.tcl
 source flow/lib/constraints.tcl
@@ -8,9 +10,9 @@ source flow/lib/checks.tcl
 source flow/lib/netlist_checks.tcl
 source flow/lib/save.tcl
 source flow/lib/timing.tcl
-source flow/$block_name/setup.tcl
-source flow/$block_name/clock.tcl
-source flow/$block_name/route.tcl
+source flow/$level_name/setup.tcl
+source flow/$level_name/clock.tcl
+source flow/$level_name/route.tcl
 
 read_db $out/3_clock.odb
 set ::clock_tree_built 1

@@ -1,13 +1,15 @@
 # Views of the routed block for the level above, one corner a session: with
 # several corners loaded every timing view took the slow clock-to-output.
 set block_name $::env(FLOW_BLOCK)
+# a level other than the module (a speed grade) keeps its scripts under its own name
+set level_name [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : $block_name}]
 set out $::env(FLOW_OUT)
 set stage $::env(FLOW_STAGE)
 set corner $::env(FLOW_CORNERS)
 set views $out/views
 source flow/lib/corners.tcl
 source flow/lib/constraints.tcl
-source flow/$block_name/setup.tcl
+source flow/$level_name/setup.tcl
 
 read_db $out/$stage.odb
 read_spef $out/$stage.spef

@@ -1,0 +1,72 @@
+# stevia_cls_1g2 (the 1.2 GHz speed grade) settings by stage
+
+# partition views
+# The stage scripts read the kit and the release only, so the top reads the
+# partition's abstract and timing views here, each corner's own view where
+# the stage carries several corners.
+set partition_master cls_partition
+set partition_views build/top_views_1g2
+read_lef $partition_views/cls_partition.lef
+if {[info exists flow_corners]} {
+    foreach corner $flow_corners {
+        read_liberty -corner $corner $partition_views/cls_partition_[string tolower $corner].lib
+    }
+} else {
+    read_liberty $partition_views/cls_partition_ss.lib
+}
+
+# constraints
+set sdc_func constraints/stevia_cls_1g2.func.sdc
+set sdc_shift constraints/stevia_cls_1g2.shift.sdc
+
+# floorplan
+# Six columns of partition width in the south row, three in the north row,
+# and a die twice as wide as it is high. The margin holds the pins.
+set core_margin 2.16
+set column_channel 8.0
+set middle_channel 12.0
+set macro_halo 2.16
+set west_pin_layer M4
+set notch_pin_layer M5
+set pin_pitch 0.96
+set port_strip 10.0
+set port_group 16
+
+# power grid
+# The bumps sit on a 40 um grid for each supply, VSS half a pitch off VDD in
+# both directions. Each partition draws 87 mA (61.4 mW, most of it in its
+# macros), about 4.6 W/mm2, which single 1.6 um straps on M8 and M9 and
+# 0.544 um M7 straps every 10.8 um dropped by 6%. The deck allows M8 and M9
+# 2 um wide at most. M8 and M9 alternate 2 um straps of the two supplies,
+# 1 um apart on M8 and 3 um apart on M9, so that a bump's 16 um pad covers
+# two M9 straps of its supply and no point lies more than 5 um from one.
+# M7 straps of 0.64 um, its widest, come in pairs of the two supplies, 22
+# pairs to a column of partitions (5.32 um).
+set bump_pitch 40.0
+set bump_pad 16.0
+set strap_width 2.0
+set strap_gap 1.0
+set m9_pitch 10.0
+set upper_strap_width 0.64
+set m7_pairs_per_column 22
+set m7_pair_gap 0.72
+
+# The kit gives M8 and M9 no resistance, which stops the grid analysis. These
+# are the values of its extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# routing
+# The clock trunk runs 700 um from the west pin to the far partitions, so
+# clock nets keep to M6 and M7, which have about 60% of M5's resistance.
+set signal_layers M2-M7
+set clock_layers M6-M7
+
+# scan
+# Chain k runs from scan_in[k] through partition k, whose four chains the
+# RTL strings together, and on through its share of the top's flops.
+set scan_chains 8
+source flow/stevia_cls_1g2/scan.tcl
+
+# placement
+set place_density 0.65
