@@ -127,3 +127,67 @@ S4.
        locked through legalization, only the patch's nets change, and the
        1.0 database stays the start.
      - sign-off ``frozen`` and ``goals`` in the ECO's whole run
+
+Review of the 1.2 GHz speed grade
+---------------------------------
+
+The plan for release 2.0, release 1.1 implemented again at 833 ps, was read
+the same way before its first synthesis. The identifiers below count within
+this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - The earlier releases were to be rebuilt from their own commits, but
+       beside the grade's locked bench and limits sign-off's lock check
+       fails there, and main would no longer rebuild release 1.0's
+       database, which is release 1.1's frozen start.
+     - high
+     - ``rtl/`` and ``eco/occupancy/`` stay as they are and ``tb/`` holds
+       release 1.1's bench. Release 1.0 reads a copy of it with the three
+       bench patches reversed, checked against release 1.0's bench by
+       SHA-256, and the grade builds from the patched RTL with its own
+       patches. ``make signoff-1.1`` and ``make signoff-1.0`` stay.
+     - ``signoff run --only lock,design,bench`` at all five configurations,
+       and release 1.1's ``8_occupancy.def``, ``7_eco.def`` and the
+       partition's ``6_final.def`` rebuilt equal to record r10's (record
+       r12)
+   * - S2
+     - ``rst_n`` to ``res_valid`` crosses about 720 um, and flat timing
+       counts the ports from the mean arrival of every register, which put
+       the reset net 105 ps short at 833 ps on release 1.1's layout. The
+       interface requires ``res_valid`` low from the first reset cycle, so
+       no reset register can help.
+     - medium
+     - The reset net is a named risk whose target is set by flat timing,
+       with repeaters on M6 and M7 and the result register clocked later
+       where needed.
+     - flat timing at 833 ps (``func`` at SS, hold at FF) on the grade's
+       routed layouts, with the reset's paths reported apart (record r12)
+   * - S3
+     - The plan held every port event cycle-equal to release 1.1, while the
+       only fallbacks for the update engine and the return path move a
+       configuration report by a cycle.
+     - medium
+     - Lookups keep 48 cycles, their order and the throughput figures. A
+       report and its booked slot may move by whole cycles, as the
+       interface specification allows (Order and latency).
+     - the bench at both levels, and the comparison with release 1.1's RTL
+       on every bench run (``make plan-compare``)
+   * - S4
+     - The grade was called a drop-in with only its power changed, but the
+       chip balances ``clk`` with the block's insertion delay (311.6 ps at
+       SS in release 1.1), and a different tree moves every register
+       against the chip's other sinks.
+     - low
+     - The integration notes give the grade's insertion delay at SS and FF
+       beside release 1.1's, and the chip balances from the grade's timing
+       views.
+     - the grade's clock report and the integration notes

@@ -39,3 +39,118 @@ own ``--out``::
 Each ended SIGNOFF PARTIAL (the other checks were not run) with exit 0.
 The layouts of releases 1.0 and 1.1 do not read the bench, so no stage
 input changed.
+
+The grade's levels
+------------------
+
+``make TOP_RELEASE=2.0`` builds the grade. Its RTL is release 1.1's (``rtl/``
+with the occupancy patch) in ``build/grade/src``, with any patch of the
+grade's own from ``grade_1g2/`` applied after it; none was needed so far.
+The levels have their own constraints (``constraints/*_1g2.*.sdc``), flow
+settings (``flow/*_1g2/``), designs and sign-off configurations, and build
+in ``build/cls_partition_1g2``, ``build/top_views_1g2`` and
+``build/stevia_cls_1g2``. The stage scripts take the level's folder from
+``FLOW_LEVEL`` and the module from ``FLOW_BLOCK``, so the modules keep
+their names. The constraints are release 1.1's with the period at 833 ps;
+the port budgets stay in picoseconds, and the partition's chain budget
+keeps 215 ps inside each partition, so its ports see 590 ps outside (the
+derivation is in the partition's port constraints).
+
+First pass
+----------
+
+Both levels went from RTL to GDS with release 1.1's flow settings, on
+commit c32cc31, with 4 to 6 threads, from 06:02 to 06:17 on 2026-12-25.
+Slack is the flow's own, at SS with 5% OCV and 28 ps of setup
+uncertainty, and hold at FF.
+
+=========================== ================== ===================
+figure                      partition          top
+=========================== ================== ===================
+cells after synthesis       7,027 (7,004 at    8,098 (8,029 own in
+                            943 ps)            release 1.0)
+setup at placement (ideal)  +56.9 ps           -25.8 ps (a scan
+                                               hop to scan_out[5])
+setup after the tree        +21.1 ps           +16.2 ps
+setup at global route,      -57.5 / +28.3 ps   -22.6 / +31.6 ps
+before and after repair
+setup, hold, routed         +27.7, +10.1 ps    +30.2, -7.3 ps
+                            (6_final)          (6_final)
+after the ECO stage                            +30.2, +11.8 ps
+                                               (7_eco)
+router violations           0                  0
+design area, utilization    7,090 um2, 55%     109,697 um2, 46%
+clock arrival at SS         181.4 ps           306.4 ps (registers)
+=========================== ================== ===================
+
+The timing profile's misses at 833 ps (record r11) did not appear as such.
+The partition's slot compare and macro address paths met after synthesis
+at 833 ps, with no RTL change. At the top, the worst paths after the ECO
+stage are the update engine's (``state[3]`` to ``source_table``, +30.2 ps),
+and the occupancy logic, synthesized with the engine's next-state logic
+rather than appended behind it, is no longer among them. The scan hops
+across the die were the only failing group at placement; repair buffered
+them after the tree.
+
+Sign-off of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/cls_partition_1g2.toml -j 8`` on that build, 06:20
+to 06:29: 28 checks passed, ``record`` failed since ``runs/signoff.csv``
+has no row for the new level yet; not applicable: frozen, antenna,
+rebuilt, levels, faults::
+
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed   (36 of the die's 143 windows)
+    PASS  mutants      2 of 2 items passed   (survivor 17: moved_out stuck at 0)
+    ERROR record       0 of 1 items passed
+    figures: synth_cells=7019 die_area_um2=13400 power_mw=69.609 period_ns=0.833
+             setup_slack_ns=0.035859 hold_slack_ns=0.010119
+    SIGNOFF FAIL cls_partition_1g2 (not signed off): 28 passed; failed: record
+
+Releases 1.1 and 1.0 still rebuild
+----------------------------------
+
+The stage scripts changed for the grade (the level's folder apart from the
+module), so every stage of releases 1.0 and 1.1 is built again. In a fresh
+clone of commit c32cc31 beside the project, with ``build/`` linked to an
+empty folder, ``make TOP_RELEASE=1.1 THREADS=8 eco-layout finish`` built
+the partition, release 1.0's top to ``7_eco``, the occupancy patch and
+``8_occupancy`` from 06:31 to 06:36. The three DEFs equal record r10's::
+
+    1b0019f5288a2bb1f77bacb7584a12d9  stevia_cls/8_occupancy.def
+    f39f6783140b5bf368b7ecca270ca8c6  stevia_cls/7_eco.def
+    6ccce4ecd2257200c327ea6ea36bf13e  cls_partition/6_final.def
+
+Flat timing and the clock at the top
+------------------------------------
+
+``make TOP_RELEASE=2.0 top-flat-timing`` on the first pass (both levels'
+final netlists, each partition copy with its own parasitics), 06:22 to
+06:43::
+
+    flat: func SS setup 41.9 ps (TNS 0.0), hold 29.3 ps; between registers setup 41.9 ps, hold 29.3 ps
+    flat: func FF setup 221.0 ps (TNS 0.0), hold 10.1 ps; between registers setup 364.2 ps, hold 10.1 ps
+    flat: shift SS setup 6440.6 ps (TNS 0.0), hold 32.1 ps; between registers setup 9208.9 ps, hold 32.1 ps
+    flat: shift FF setup 6521.6 ps (TNS 0.0), hold 11.8 ps; between registers setup 9538.3 ps, hold 11.8 ps
+    flat: setup met at SS and hold at FF in 4 cases
+
+The reset net, the design review's case S2, now has its own report in
+the flat session. ``rst_n`` to ``u_result_format.res_valid`` meets by
++88.3 ps at SS: the port buffer and ten LVT ``BUFx6f`` repeaters carry it
+across the die in 404 ps, where release 1.1's layout missed by 105 ps at
+833 ps. The result register is clocked 100 ps before the flat session's
+mean arrival, so no late clock was needed.
+
+``make TOP_RELEASE=2.0 top-clock-report`` gives the insertion delay by the
+flow's extraction (design review, case S4)::
+
+    clock_report: 7_eco SS insertion 291.7 to 312.7 ps, mean 306.4 ps over 3438 registers
+    clock_report: mean insertion 306.4 ps at SS is over the 300.0 ps target
+    clock_report: 7_eco SS 49 result registers from -12.7 to -11.3 ps of the mean
+    clock_report: 7_eco FF insertion 189.6 to 218.4 ps, mean 206.4 ps over 3438 registers
+
+The mean at SS is 306.4 ps, against release 1.1's 303.9 ps by the same
+extraction, so the grade misses the plan's 300 ps by about as much as
+release 1.1 did. No new attempt was made, and the miss stays listed.

@@ -57,6 +57,10 @@ report_worst_slack -max -digits 1 > $out/${name}_worst.rpt
 report_worst_slack -min -digits 1 >> $out/${name}_worst.rpt
 report_tns -max -digits 1 >> $out/${name}_worst.rpt
 
+# The reset feeds registers across the die and no reset register may shorten
+# it, so its worst paths are kept apart for the record.
+report_checks -path_delay max -from [get_ports rst_n] -group_path_count 3 -digits 1 > $out/${name}_reset.rpt
+
 set channel [open $out/${name}_worst.rpt]
 set text [read $channel]
 close $channel

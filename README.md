@@ -84,12 +84,16 @@ check; constraints by mode; the clock entry at the notch and the scripted trunk;
 
 Open:
 
-- Release 2.0, the 1.2 GHz speed grade of release 1.1 (levels `cls_partition_1g2` and `stevia_cls_1g2`): its locked
-  limits are in `signoff/` and its bench is `tb/`, which now holds release 1.1's bench (release 1.0's with the three
-  bench patches of `eco/occupancy` applied). Release 1.1 reads `tb/` as it stands and release 1.0 a copy with the
-  three patches reversed (`make bench-1.0`), which equals release 1.0's bench byte for byte. With these sources,
-  `signoff run --only lock,design,bench` passed at `cls_partition`, `stevia_cls` and `stevia_cls_eco` (record r12).
-  The grade's own configurations, constraints and layouts are not built yet.
+- Release 2.0, the 1.2 GHz speed grade of release 1.1 (levels `cls_partition_1g2` and `stevia_cls_1g2`,
+  `make TOP_RELEASE=2.0`), is being closed. Its bench is `tb/`, which now holds release 1.1's bench; release 1.0
+  reads a copy with the three bench patches reversed (`make bench-1.0`), which equals release 1.0's bench byte for
+  byte, and release 1.1's layouts still rebuild equal to record r10's. Both levels went from RTL to GDS at 833 ps on
+  the first pass with release 1.1's flow settings and no RTL change (commit c32cc31): the flow's setup and hold are
+  +27.7 and +10.1 ps in the partition and +30.2 and +11.8 ps at the top, with no router violation, and flat
+  timing across both levels meets (+41.9 ps setup at SS, +10.1 ps hold at FF, `rst_n` to `res_valid` +88.3 ps).
+  The partition's first sign-off passed every check but `record`, which needs the grade's row in
+  `runs/signoff.csv`. Still to come: the top's chains stitched by location, the grade's own checks and hand-off,
+  a recorded `make signoff` of both levels and the release bars (record r12).
 - The top's insertion delay, 303.9 ps at SS by the flow and 311.6 ps by sign-off, against 300 ps (487 ps before the
   three recorded attempts). Slack, hold and the port window pass. It stays in `signoff/pending`
   (`runs/r04_top_insertion.rst`).
