@@ -127,8 +127,8 @@ Flat timing and the clock at the top
 ------------------------------------
 
 ``make TOP_RELEASE=2.0 top-flat-timing`` on the first pass (both levels'
-final netlists, each partition copy with its own parasitics), 06:22 to
-06:43::
+final netlists, each partition copy with its own parasitics), 06:21 to
+06:41, beside the partition's sign-off and the rebuild of release 1.1::
 
     flat: func SS setup 41.9 ps (TNS 0.0), hold 29.3 ps; between registers setup 41.9 ps, hold 29.3 ps
     flat: func FF setup 221.0 ps (TNS 0.0), hold 10.1 ps; between registers setup 364.2 ps, hold 10.1 ps
