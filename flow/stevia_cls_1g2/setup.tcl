@@ -63,8 +63,10 @@ set signal_layers M2-M7
 set clock_layers M6-M7
 
 # scan
-# Chain k runs from scan_in[k] through partition k, whose four chains the
-# RTL strings together, and on through its share of the top's flops.
+# Chain k runs from scan_in[k] through a run of the top's flops into
+# partition k, whose four chains the RTL strings together, and from the
+# partition through a second run to scan_out[k]. The flops are picked by
+# location after the first placement, those beside scan_out first.
 set scan_chains 8
 source flow/stevia_cls_1g2/scan.tcl
 
