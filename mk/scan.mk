@@ -1,6 +1,7 @@
 # Scan shift of every chain, partition and top, on each level's last stage.
 # The layout folders are only read: each netlist is copied into the
-# release's checks folder first.
+# release's checks folder first. Files and folders go by level
+# ($(PARTITION), $(TOP)), and the tracer and the bench by module.
 
 SCAN := $(CHECKS)/scan
 SCAN_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -29,21 +30,23 @@ $(SCAN)/netlists/%.v: FORCE
 	echo "scan: $* from $$source"
 
 # chain lengths and inversions, each partition chain counted in the top's
-$(SCAN)/cls_partition/chains.tsv: $(SCAN)/netlists/cls_partition.v scripts/scan_chains.py
-	@mkdir -p $(@D)
-	@rm -f $(@D)/chains.*
-	$(SCAN_TRACE) $< cls_partition $(@D)/chains --models $(SCAN_KIT) models/fakeram_256x64.v
+SCAN_BLOCK = --block $(SCAN)/netlists/$(PARTITION).v=$(SCAN)/$(PARTITION)/chains.tsv
 
-$(SCAN)/stevia_cls/chains.tsv: $(SCAN)/netlists/stevia_cls.v $(SCAN)/cls_partition/chains.tsv
+$(SCAN)/$(PARTITION)/chains.tsv: $(SCAN)/netlists/$(PARTITION).v scripts/scan_chains.py
 	@mkdir -p $(@D)
 	@rm -f $(@D)/chains.*
-	$(SCAN_TRACE) $< stevia_cls $(@D)/chains --models $(SCAN_KIT) models/fakeram_256x64.v \
-	    --block $(SCAN)/netlists/cls_partition.v=$(SCAN)/cls_partition/chains.tsv
+	$(SCAN_TRACE) $< $(PART_MODULE) $(@D)/chains --models $(SCAN_KIT) models/fakeram_256x64.v
+
+$(SCAN)/$(TOP)/chains.tsv: $(SCAN)/netlists/$(TOP).v $(SCAN)/$(PARTITION)/chains.tsv
+	@mkdir -p $(@D)
+	@rm -f $(@D)/chains.*
+	$(SCAN_TRACE) $< $(TOP_MODULE) $(@D)/chains --models $(SCAN_KIT) models/fakeram_256x64.v \
+	    $(SCAN_BLOCK)
 
 # shift: FOLDER with chains.svh, then the netlists, then the log
-SCAN_DEFINES_stevia_cls := +define+SCAN_TOP
-SCAN_NETLISTS_cls_partition = $(SCAN)/netlists/cls_partition.v
-SCAN_NETLISTS_stevia_cls = $(SCAN)/netlists/cls_partition.v $(SCAN)/netlists/stevia_cls.v
+SCAN_DEFINES_$(TOP) := +define+SCAN_TOP
+SCAN_NETLISTS_$(PARTITION) = $(SCAN)/netlists/$(PARTITION).v
+SCAN_NETLISTS_$(TOP) = $(SCAN)/netlists/$(PARTITION).v $(SCAN)/netlists/$(TOP).v
 
 scan_shift = { printf '%s\n' +incdir+$(1) $(4) tests/scan/scan_shift_tb.sv $(SCAN_CELLS) models/fakeram_256x64.v $(2) > $(1)/files.f \
     && timeout $(SCAN_TIMEOUT) $(SIM_NETLIST) -f $(1)/files.f --top scan_shift_tb --seed 1 > $(3) 2>&1; }
@@ -55,19 +58,26 @@ $(SCAN)/%/shift.log: $(SCAN)/%/chains.tsv tests/scan/scan_shift_tb.sv $(SCAN)/ce
 	@mv $@.new $@
 
 .PHONY: scan-shift
-scan-shift: $(SCAN)/cls_partition/shift.log $(SCAN)/stevia_cls/shift.log
+scan-shift: $(SCAN)/$(PARTITION)/shift.log $(SCAN)/$(TOP)/shift.log
 
 # Bad inputs: a cut chain and two swapped flops in the partition, and two
 # swapped flops of the top. The tracer must refuse each, and a shift against
-# the intact chains must fail on the broken chain alone.
+# the intact chains must fail on the broken chain alone. The speed grade's
+# chain 7 has most of its top flops after the partition, so its swap goes
+# there.
 SCAN_CASES := $(SCAN)/cases
 SCAN_BREAK = python3 tests/cases/scan_break/break_chain.py
+ifeq ($(TOP_RELEASE),2.0)
+SCAN_TOP_SWAP := 7 300 303
+else
+SCAN_TOP_SWAP := 5 200 203
+endif
 
 define scan_case
 mkdir -p $(SCAN_CASES)/$(1)
 $(SCAN_BREAK) $(SCAN)/netlists/$(2).v $(SCAN)/$(2)/chains.order $(SCAN_CASES)/$(1)/$(2).v $(3)
-! $(SCAN_TRACE) $(SCAN_CASES)/$(1)/$(2).v $(2) $(SCAN_CASES)/$(1)/chains --models $(SCAN_KIT) models/fakeram_256x64.v \
-    $(if $(filter stevia_cls,$(2)),--block $(SCAN)/netlists/cls_partition.v=$(SCAN)/cls_partition/chains.tsv) \
+! $(SCAN_TRACE) $(SCAN_CASES)/$(1)/$(2).v $(call module,$(2)) $(SCAN_CASES)/$(1)/chains --models $(SCAN_KIT) models/fakeram_256x64.v \
+    $(if $(filter $(TOP),$(2)),$(SCAN_BLOCK)) \
     > $(SCAN_CASES)/$(1)/trace.log
 cat $(SCAN_CASES)/$(1)/trace.log
 grep -q "$(4)" $(SCAN_CASES)/$(1)/trace.log
@@ -80,7 +90,7 @@ endef
 
 .PHONY: scan-test-checks
 scan-test-checks: scan-shift
-	$(call scan_case,partition_cut,cls_partition,cut 1 300,chain 1 stops at a constant,1)
-	$(call scan_case,partition_swap,cls_partition,swap 2 100 110,10 scan flops are on no chain,2)
-	$(call scan_case,top_swap,stevia_cls,swap 5 200 203,3 scan flops are on no chain,5)
+	$(call scan_case,partition_cut,$(PARTITION),cut 1 300,chain 1 stops at a constant,1)
+	$(call scan_case,partition_swap,$(PARTITION),swap 2 100 110,10 scan flops are on no chain,2)
+	$(call scan_case,top_swap,$(TOP),swap $(SCAN_TOP_SWAP),3 scan flops are on no chain,$(firstword $(SCAN_TOP_SWAP)))
 	@echo "scan-test-checks: the tracer and the shift refused all three broken chains"
