@@ -187,8 +187,10 @@ if {$enables != $expected} { check_failed "scan_en reaches $enables scan enables
 if {$widest > $fanout_limit} { check_failed "a net of the scan_en tree drives $widest loads" }
 puts "top_check: scan_en reaches $enables scan enables, at most $widest loads a net"
 
-# scan chains: scan_in[k], partition k, top flops, scan_out[k]
-# Repairs may have put buffers into the chain, so each step looks through them.
+# scan chains: scan_in[k], top flops, partition k, top flops, scan_out[k]
+# Release 1.x wires scan_in[k] straight to partition k, while the speed grade
+# stitches top flops ahead of it by location. Repairs may have put buffers
+# into the chain, so each step looks through them.
 proc scan_loads {net} {
     set loads {}
     set nets [list $net]
@@ -214,30 +216,43 @@ proc scan_loads {net} {
 
 set stitched {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set loads [scan_loads [[$block findBTerm scan_in\[$chain\]] getNet]]
-    lassign [lindex $loads 0] kind start
-    if {[llength $loads] != 1 || $kind ne "pin" || ![[[$start getInst] getMaster] isBlock]} {
-        check_failed "chain $chain: scan_in\[$chain\] reaches no single partition"
-        continue
-    }
-    set partition [$start getInst]
-    set net [[$partition findITerm scan_out\[3\]] getNet]
-    set length 0
+    set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    set partition ""
+    set ahead 0
+    set behind 0
     set reaches 0
-    while {$length <= [llength [$block getInsts]]} {
+    while {$ahead + $behind <= [llength [$block getInsts]]} {
         set loads [scan_loads $net]
-        if {[llength $loads] != 1} { check_failed "chain $chain goes on to [llength $loads] scan inputs after $length flops"; break }
-        lassign [lindex $loads 0] kind next
-        if {$kind eq "port"} {
-            if {[$next getName] eq "scan_out\[$chain\]"} { set reaches 1 }
+        if {[llength $loads] != 1} {
+            check_failed "chain $chain goes on to [llength $loads] scan inputs after [expr {$ahead + $behind}] top flops"
             break
         }
-        lappend stitched [[$next getInst] getName]
-        set net [[[$next getInst] findITerm QN] getNet]
-        incr length
+        lassign [lindex $loads 0] kind next
+        if {$kind eq "port"} {
+            if {[$next getName] eq "scan_out\[$chain\]" && $partition ne ""} { set reaches 1 }
+            break
+        }
+        set inst [$next getInst]
+        if {[[$inst getMaster] isBlock]} {
+            if {$partition ne ""} { check_failed "chain $chain runs through [$partition getName] and [$inst getName]"; break }
+            set partition $inst
+            set net [[$inst findITerm scan_out\[3\]] getNet]
+            continue
+        }
+        lappend stitched [$inst getName]
+        set net [[$inst findITerm QN] getNet]
+        if {$partition eq ""} { incr ahead } else { incr behind }
+    }
+    if {$partition eq ""} {
+        check_failed "chain $chain: scan_in\[$chain\] reaches no partition"
+        continue
     }
     if {!$reaches} { check_failed "chain $chain: the top flops behind [$partition getName] do not drive scan_out\[$chain\]" }
-    puts "top_check: chain $chain has $length top flops behind [$partition getName]"
+    if {$ahead} {
+        puts "top_check: chain $chain has $ahead top flops ahead of [$partition getName] and $behind behind it"
+    } else {
+        puts "top_check: chain $chain has $behind top flops behind [$partition getName]"
+    }
 }
 set flops [llength [scan_flops $block]]
 if {[llength [lsort -unique $stitched]] != $flops} { check_failed "[llength [lsort -unique $stitched]] of $flops scan flops are on a chain" }

@@ -251,5 +251,30 @@ proc clock_tree_finish {} {
         set_dont_touch [get_cells [$inst getName]]
         set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
     }
+    hold_scan_enable_tree
     set ::clock_tree_built 0
+}
+
+# Setup repair frees scan_en and at 833 ps took out 477 buffers, among them
+# half of the scan enable tree, which left nets of 45 loads. The tree keeps
+# its buffers from here on.
+proc hold_scan_enable_tree {} {
+    set block [ord::get_db_block]
+    set nets [list [[$block findBTerm scan_en] getNet]]
+    set buffers 0
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            set_dont_touch [get_cells [$inst getName]]
+            set_dont_touch [get_nets [$output getName]]
+            lappend nets $output
+            incr buffers
+        }
+    }
+    puts "clock: scan enable tree of $buffers buffers held through repair"
 }
