@@ -116,8 +116,8 @@ top-check: $(TOP_FINAL).odb
 	@grep -h "^top_check:" $(CHECKS)/top_check.log
 
 # The check must refuse a north partition that is not mirrored, a request pin
-# off the west edge, a placed slack below the limit and a chain link cut
-# before u_partition_3, each for its reason.
+# off the west edge, a placed slack below the limit, a chain link cut before
+# u_partition_3 and scan chain 3 cut at that partition, each for its reason.
 top-test-checks: $(B)/$(TOP)/3_clock.odb
 	@mkdir -p $(TOP_CASES)
 	sed 's/^\(    - u_partition_0 cls_partition + [A-Z]* ( [0-9]* [0-9]* )\) FS ;/\1 N ;/' $(B)/$(TOP)/2_place.def > $(TOP_CASES)/unmirrored.def
@@ -132,7 +132,10 @@ top-test-checks: $(B)/$(TOP)/3_clock.odb
 	sed 's/ ( u_partition_3 up_valid )//' $(B)/$(TOP)/2_place.def > $(TOP_CASES)/link_cut.def
 	! TOP_DEF=$(TOP_CASES)/link_cut.def TOP_WNS_REPORT=$(B)/$(TOP)/reports/place_wns.rpt $(TOP_CHECK) > $(TOP_CASES)/link_cut.log 2>&1
 	grep -q "6 links between partitions, not 7" $(TOP_CASES)/link_cut.log
-	@echo "top-test-checks: the top's check refused all four bad inputs"
+	sed 's/ ( u_partition_3 scan_in\[0\] )//' $(B)/$(TOP)/2_place.def > $(TOP_CASES)/scan_cut.def
+	! TOP_DEF=$(TOP_CASES)/scan_cut.def TOP_WNS_REPORT=$(B)/$(TOP)/reports/place_wns.rpt $(TOP_CHECK) > $(TOP_CASES)/scan_cut.log 2>&1
+	grep -q "chain 3 goes on to 0 scan inputs after" $(TOP_CASES)/scan_cut.log
+	@echo "top-test-checks: the top's check refused all five bad inputs"
 	FLOW_LEVEL=$(TOP) FLOW_OUT=$(B)/$(TOP) TOP_PLANTED_DB=$(TOP_CASES)/skewed.odb $(PNR) scripts/top_plant_skew.tcl > $(TOP_CASES)/planted.log 2>&1
 	! FLOW_STAGE=3_clock TOP_CLOCK_DB=$(TOP_CASES)/skewed.odb $(TOP_CLOCK_REPORT) > $(TOP_CASES)/skewed.log 2>&1
 	grep -q "request .* ps from the mean" $(TOP_CASES)/skewed.log
