@@ -1,5 +1,8 @@
 # The workload run on the built bucket memory and on the 256x128 plan's,
-# compared result by result.
+# compared result by result. A speed grade also runs every bench line of its
+# design file on release 1.1's RTL and on its own, and compares them run by
+# run: lookup results must keep their cycle, and a report may come back in
+# another cycle, which is listed.
 
 PLAN := $(CHECKS)/plan
 PLAN_SEED := 1
@@ -24,7 +27,24 @@ endef
 # equal streams, else the first differences
 plan_same = diff $(1) $(2) > $(PLAN)/diff.txt || { head -n 8 $(PLAN)/diff.txt; false; }
 
+# sources of the release comparison, one list a side
+PLAN_RUNS := $(PLAN)/releases
+PLAN_DESIGN = designs/$(TOP).json
+define plan_side
+@printf '%s\n' $(2) models/fakeram_256x64.v $(PLAN_CELLS) $(PLAN_BENCH) > $(PLAN_RUNS)/$(1).f
+endef
+
+# A lookup result one cycle late must be refused, and a report two cycles
+# late taken and listed. A result is a report when its fifth hex digit, bits
+# 31:28, is 4 to 7.
+plan_lookup_late = awk '!done && substr($$3, 5, 1) !~ /[4-7]/ && ++lookups == 5000 { $$2 += 1; done = 1 } { print }'
+plan_report_late = awk '!done && substr($$3, 5, 1) ~ /[4-7]/ { $$2 += 2; done = 1 } { print }'
+PLAN_COMPARE_RESULTS = python3 scripts/compare_results.py --names release_1.1,grade
+
 .PHONY: plan-compare
+ifeq ($(TOP_RELEASE),2.0)
+plan-compare: $(ECO)/src/done
+endif
 plan-compare: $(CHECK_SOURCES)
 	@rm -rf $(PLAN)/built $(PLAN)/plan128 $(PLAN)/diff.txt $(PLAN)/perturbed.txt
 	$(call plan_run,built)
@@ -37,3 +57,22 @@ plan-compare: $(CHECK_SOURCES)
 	@! { $(call plan_same,$(PLAN)/built/results.txt,$(PLAN)/perturbed.txt); } \
 	    || { echo "plan-compare: the comparison took a result one cycle late for equal"; exit 1; }
 	@echo "plan-compare: the comparison refused a copy with one result a cycle late"
+ifeq ($(TOP_RELEASE),2.0)
+	@rm -rf $(PLAN_RUNS) && mkdir -p $(PLAN_RUNS)/cases
+	$(call plan_side,release_1.1,$(ECO_RTL))
+	$(call plan_side,grade,$(CHECK_RTL))
+	@set -o pipefail; python3 scripts/compare_releases.py $(PLAN_DESIGN) $(PLAN_RUNS) --sim "$(SIM_PINNED)" --timeout $(PLAN_TIMEOUT) \
+	    --side release_1.1=$(PLAN_RUNS)/release_1.1.f --side grade=$(PLAN_RUNS)/grade.f \
+	    | sed 's/^compare_releases:/plan-compare:/'
+	@$(plan_lookup_late) $(PLAN_RUNS)/run01/release_1.1/results.txt > $(PLAN_RUNS)/cases/lookup_late.txt
+	@! $(PLAN_COMPARE_RESULTS) --run lookup_late $(PLAN_RUNS)/run01/release_1.1/results.txt $(PLAN_RUNS)/cases/lookup_late.txt \
+	    > $(PLAN_RUNS)/cases/lookup_late.log || { cat $(PLAN_RUNS)/cases/lookup_late.log; echo "plan-compare: a lookup result one cycle late was taken"; exit 1; }
+	@grep -q "^compare_results: lookup_late: lookup result 5000 moved" $(PLAN_RUNS)/cases/lookup_late.log \
+	    || { cat $(PLAN_RUNS)/cases/lookup_late.log; echo "plan-compare: the late lookup result was not named"; exit 1; }
+	@$(plan_report_late) $(PLAN_RUNS)/run01/release_1.1/results.txt > $(PLAN_RUNS)/cases/report_late.txt
+	@$(PLAN_COMPARE_RESULTS) --run report_late $(PLAN_RUNS)/run01/release_1.1/results.txt $(PLAN_RUNS)/cases/report_late.txt \
+	    > $(PLAN_RUNS)/cases/report_late.log || { cat $(PLAN_RUNS)/cases/report_late.log; echo "plan-compare: a report two cycles late was refused"; exit 1; }
+	@grep -q "^compare_results: report_late: report 1 (.*) moved +2 cycles" $(PLAN_RUNS)/cases/report_late.log \
+	    || { cat $(PLAN_RUNS)/cases/report_late.log; echo "plan-compare: the late report was not listed"; exit 1; }
+	@echo "plan-compare: the comparison refused a lookup result one cycle late and listed a report two cycles late"
+endif
