@@ -268,9 +268,41 @@ check-withdrawn: $(B)/release/macros.tcl handoff
 	@echo "check-withdrawn: refused $$(ls $(WITHDRAWN_CASES)/bad | wc -l) bad files, a missing file and an empty folder"
 	scripts/check_withdrawn.sh $(B)/release $(WITHDRAWN_FILES) $(WITHDRAWN_FOLDERS)
 
+# SLVT share of each level's own standard cells in its final layout, with
+# fill, tap and decap cells, the macros and the partitions left out. A
+# missing or unreadable DEF fails it.
+SLVT_LIMIT := 25
+SLVT_SHARE = python3 scripts/slvt_share.py --limit $(SLVT_LIMIT) --block fakeram_256x64
+SLVT_CASES := $(CHECKS)/slvt_cases
+
+.PHONY: slvt-share test-slvt-checks
+slvt-share:
+	@status=0; \
+	$(SLVT_SHARE) --level $(PARTITION) $(B)/$(PARTITION)/$(FINAL_STAGE).def || status=1; \
+	$(SLVT_SHARE) --level $(TOP) --block cls_partition $(TOP_FINAL).def || status=1; \
+	exit $$status
+
+# The count must pass a case exactly at the limit, which its SLVT fill, tap
+# and decap cells would push over, and refuse one inverter more in SLVT, a
+# block left unnamed, a short COMPONENTS section and a missing DEF.
+test-slvt-checks:
+	@mkdir -p $(SLVT_CASES)
+	$(SLVT_SHARE) --level good --block cls_partition tests/cases/slvt_share/good.def
+	sed 's/INVx1_ASAP7_75t_R/INVx1_ASAP7_75t_SL/' tests/cases/slvt_share/good.def > $(SLVT_CASES)/over.def
+	! $(SLVT_SHARE) --level over --block cls_partition $(SLVT_CASES)/over.def > $(SLVT_CASES)/over.log
+	grep -q "SLVT share 50.0% is over 25%" $(SLVT_CASES)/over.log
+	! $(SLVT_SHARE) --level unnamed tests/cases/slvt_share/good.def > $(SLVT_CASES)/unnamed.log
+	grep -q "neither cells nor named blocks: cls_partition" $(SLVT_CASES)/unnamed.log
+	sed 's/^COMPONENTS 13 ;/COMPONENTS 14 ;/' tests/cases/slvt_share/good.def > $(SLVT_CASES)/short.def
+	! $(SLVT_SHARE) --level short --block cls_partition $(SLVT_CASES)/short.def > $(SLVT_CASES)/short.log
+	grep -q "declares 14 components and lists 13" $(SLVT_CASES)/short.log
+	! $(SLVT_SHARE) --level missing $(SLVT_CASES)/missing.def > $(SLVT_CASES)/missing.log
+	grep -q "cannot read $(SLVT_CASES)/missing.def" $(SLVT_CASES)/missing.log
+	@echo "test-slvt-checks: the SLVT count refused a share over the limit, an unnamed block, a short section and a missing DEF"
+
 # Each check must refuse its bad input under tests/cases.
 .PHONY: test-checks
-test-checks: $(B)/release/macros.tcl test-handoff-checks
+test-checks: $(B)/release/macros.tcl test-handoff-checks $(if $(filter 2.0,$(TOP_RELEASE)),test-slvt-checks)
 	! scripts/check_withdrawn.sh $(B)/release tests/cases/withdrawn_macro
 	! tclsh scripts/check_floorplan.tcl flow/$(PARTITION)/setup.tcl tests/cases/floorplan_bad/placed.def \
 	    tests/cases/floorplan_bad/synth.v > $(B)/release/floorplan_bad.log
