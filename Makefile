@@ -232,19 +232,22 @@ check-floorplan: $(B)/$(PARTITION)/2_place.odb
 # The release check reads every netlist, DEF, database, GDS, LEF, Liberty,
 # SPEF and SDC that make signoff and make handoff write at both levels, and
 # each file named here must exist. It builds no layout, and only the hand-off
-# views are brought up to date first.
+# views are brought up to date first. The grade's own folder holds its RTL
+# alone, which a folder search does not read, so those files are named one by
+# one.
 layout_files = $(B)/$(1)/synth.v $(foreach stage,1_floorplan 2_place 3_clock,$(addprefix $(B)/$(1)/$(stage).,odb def v)) \
     $(B)/$(1)/4_groute.odb $(foreach stage,5_route 6_final $(2),$(addprefix $(B)/$(1)/$(stage).,odb def v spef)) \
     $(B)/$(1)/$(lastword 6_final $(2)).gds
-WITHDRAWN_FILES = $(call layout_files,$(PARTITION),$(filter-out 6_final,$(FINAL_STAGE))) \
+WITHDRAWN_FILES = $(strip $(call layout_files,$(PARTITION),$(filter-out 6_final,$(FINAL_STAGE))) \
     $(call layout_files,$(TOP),$(TOP_LATE_STAGES)) $(TOP_RELEASE_FILES) \
     $(addprefix $(VIEWS)/$(PART_MODULE),.gds .lef .sdc .v $(foreach corner,_ss _tt _ff,$(corner).lib $(corner).spef)) \
     $(TOP_VIEW_FILES) $(TOP_VIEWS)/cls_partition.gds \
-    $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))) \
-    $(SCAN)/netlists/$(PARTITION).v $(SCAN)/netlists/$(TOP).v $(foreach run,synth layout,$(XCHECK)/$(run)/$(PARTITION).v $(XCHECK)/$(run)/$(TOP).v) \
-    $(TOP_FLAT)/$(TOP).v
-WITHDRAWN_FOLDERS = $(B)/$(PARTITION) $(B)/$(TOP) $(TOP_VIEWS) $(HANDOFF_LEVELS:%=$(HANDOFF)/%) $(B)/signoff/$(PARTITION) \
-    $(B)/signoff/$(TOP_SIGNOFF_NAME) $(SCAN) $(XCHECK) $(TOP_CASES) $(TOP_FLAT) $(TOP_RELEASE_FOLDERS)
+    $(foreach block,$(HANDOFF_BLOCKS),$(call handoff_files,$(block))) \
+    $(SCAN)/netlists/$(PART_MODULE).v $(SCAN)/netlists/$(TOP_MODULE).v $(foreach run,synth layout,$(XCHECK_NETLISTS:%=$(XCHECK)/$(run)/%)) \
+    $(TOP_FLAT)/$(TOP).v $(if $(filter $(GRADE),$(TOP_RELEASE_FOLDERS)),$(GRADE_RTL)))
+WITHDRAWN_FOLDERS = $(strip $(B)/$(PARTITION) $(B)/$(TOP) $(TOP_VIEWS) $(HANDOFF_BLOCKS:%=$(HANDOFF)/%) $(B)/signoff/$(PARTITION) \
+    $(B)/signoff/$(TOP_SIGNOFF_NAME) $(SCAN) $(XCHECK) $(TOP_CASES) $(TOP_FLAT) $(filter-out $(GRADE),$(TOP_RELEASE_FOLDERS)) \
+    $(if $(filter 2.0,$(TOP_RELEASE)),$(SLVT_CASES) $(HANDOFF_PIN_CASES)))
 WITHDRAWN_CASES := $(HANDOFF)/withdrawn_cases
 
 # The check must first refuse each bad case, a missing file and an empty

@@ -7,31 +7,38 @@ HANDOFF := $(B)/handoff_$(TOP_RELEASE)
 HANDOFF_STAGE := $(TOP_FINAL_STAGE)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-HANDOFF_LEVELS := cls_partition stevia_cls
+
+# Files and folders are named by module, so a speed grade's hand-off reads
+# like release 1.1's; each module's level gives its layout, scripts and
+# constraints.
+HANDOFF_BLOCKS := $(PART_MODULE) $(TOP_MODULE)
+handoff_level = $(1)$(LEVEL_SUFFIX)
 
 # The top's die is an L, and its abstract is cut to it.
-HANDOFF_L_SHAPED := stevia_cls
+HANDOFF_L_SHAPED := $(TOP_MODULE)
 
-handoff_stage = $(if $(filter stevia_cls,$(1)),$(HANDOFF_STAGE),$(FINAL_STAGE))
-handoff_source = $(B)/$(1)/$(call handoff_stage,$(1))
+handoff_stage = $(if $(filter $(TOP_MODULE),$(1)),$(HANDOFF_STAGE),$(FINAL_STAGE))
+handoff_source = $(B)/$(call handoff_level,$(1))/$(call handoff_stage,$(1))
+handoff_constraints = constraints/$(call handoff_level,$(1)).$(2).sdc
 
-# view:file:source of every file handed off for LEVEL
+# view:file:source of every file handed off for BLOCK
 handoff_views = \
     gds:$(HANDOFF)/$(1)/$(1).gds:$(call handoff_source,$(1)).gds \
     lef:$(HANDOFF)/$(1)/$(1).lef:$(call handoff_source,$(1)).odb$(if $(filter $(1),$(HANDOFF_L_SHAPED)),+$(call handoff_source,$(1)).def) \
     netlist:$(HANDOFF)/$(1)/$(1).v:$(call handoff_source,$(1)).odb \
     $(foreach corner,ss tt ff,liberty_$(corner):$(HANDOFF)/$(1)/$(1)_$(corner).lib:$(call handoff_source,$(1)).odb+$(call handoff_source,$(1)).spef) \
     $(foreach corner,ss tt ff,spef_$(corner):$(HANDOFF)/$(1)/$(1)_$(corner).spef:$(call handoff_source,$(1)).spef) \
-    $(foreach mode,func shift ports,sdc_$(mode):$(HANDOFF)/$(1)/constraints/$(1).$(mode).sdc:constraints/$(1).$(mode).sdc) \
-    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss tt ff,resolved_sdc_$(mode)_$(corner):$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc:$(call handoff_source,$(1)).odb+$(call handoff_source,$(1)).spef+constraints/$(1).$(mode).sdc))
+    $(foreach mode,func shift ports,sdc_$(mode):$(HANDOFF)/$(1)/constraints/$(1).$(mode).sdc:$(call handoff_constraints,$(1),$(mode))) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss tt ff,resolved_sdc_$(mode)_$(corner):$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc:$(call handoff_source,$(1)).odb+$(call handoff_source,$(1)).spef+$(call handoff_constraints,$(1),$(mode))))
 handoff_files = $(foreach view,$(call handoff_views,$(1)),$(word 2,$(subst :, ,$(view))))
 
 # What the views and constraints sessions read. The top's setup reads the
-# partition's views from build/top_views as well.
+# partition's views from the release's top_views folder as well.
 handoff_inputs = $(addprefix $(call handoff_source,$(1)).,odb spef gds) flow/lib/views.tcl scripts/handoff_sdc.tcl \
-    flow/lib/corners.tcl flow/lib/constraints.tcl $(wildcard flow/$(1)/setup.tcl flow/$(1)/scan.tcl) \
-    $(wildcard constraints/$(1).*.sdc) /opt/signoff/sdc.tcl $(B)/release/macros.tcl tools/tools.mk \
-    $(if $(filter stevia_cls,$(1)),$(TOP_VIEW_FILES)) \
+    flow/lib/corners.tcl flow/lib/constraints.tcl \
+    $(wildcard flow/$(call handoff_level,$(1))/setup.tcl flow/$(call handoff_level,$(1))/scan.tcl) \
+    $(wildcard constraints/$(call handoff_level,$(1)).*.sdc) /opt/signoff/sdc.tcl $(B)/release/macros.tcl tools/tools.mk \
+    $(if $(filter $(TOP_MODULE),$(1)),$(TOP_VIEW_FILES)) \
     $(if $(filter $(1),$(HANDOFF_L_SHAPED)),$(call handoff_source,$(1)).def scripts/abstract_l_shape.py)
 
 # A resolved budget without its reference pin would count from the clock's
@@ -41,7 +48,7 @@ sdc_budget_check = awk '/^set_(input|output)_delay /{ budgets++; if (!/ -referen
 
 $(HANDOFF)/%/views.stamp: FORCE
 	@for file in $(call handoff_inputs,$*); do \
-	    test -f $$file || { echo "handoff: no $$file; the $* flow's own make calls build it"; exit 1; }; \
+	    test -f $$file || { echo "handoff: no $$file; the $(call handoff_level,$*) flow's own make calls build it"; exit 1; }; \
 	done
 	@$(STAMP) $@ $(call handoff_inputs,$*) -w "$(call handoff_stage,$*) $(HANDOFF_CORNERS) $(HANDOFF_MODES)"
 
@@ -53,16 +60,16 @@ $(HANDOFF)/%/views.done: $(HANDOFF)/%/views.stamp
 	mkdir -p $(@D)/run $(@D)/constraints
 	ln -s $(CURDIR)/$(call handoff_source,$*).odb $(CURDIR)/$(call handoff_source,$*).spef $(@D)/run/
 	@for corner in $(HANDOFF_CORNERS); do \
-	    FLOW_BLOCK=$* FLOW_OUT=$(@D)/run FLOW_STAGE=$(call handoff_stage,$*) FLOW_CORNERS=$$corner \
-	        FLOW_ALL_CORNERS="$(HANDOFF_CORNERS)" $(PNR) flow/lib/views.tcl > $(@D)/run/views_$$corner.log 2>&1 \
+	    FLOW_BLOCK=$* FLOW_LEVEL=$(call handoff_level,$*) FLOW_OUT=$(@D)/run FLOW_STAGE=$(call handoff_stage,$*) \
+	        FLOW_CORNERS=$$corner FLOW_ALL_CORNERS="$(HANDOFF_CORNERS)" $(PNR) flow/lib/views.tcl > $(@D)/run/views_$$corner.log 2>&1 \
 	        || { tail -n 30 $(@D)/run/views_$$corner.log; exit 1; }; \
 	done
 	@grep -h "^views:" $(@D)/run/views_*.log
 
 # resolved constraints, one mode and corner a session
 	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	    FLOW_BLOCK=$* FLOW_OUT=$(@D)/run FLOW_STAGE=$(call handoff_stage,$*) FLOW_CORNERS=$$corner FLOW_MODE=$$mode \
-	        $(PNR) scripts/handoff_sdc.tcl > $(@D)/run/sdc_$${mode}_$$corner.log 2>&1 \
+	    FLOW_BLOCK=$* FLOW_LEVEL=$(call handoff_level,$*) FLOW_OUT=$(@D)/run FLOW_STAGE=$(call handoff_stage,$*) \
+	        FLOW_CORNERS=$$corner FLOW_MODE=$$mode $(PNR) scripts/handoff_sdc.tcl > $(@D)/run/sdc_$${mode}_$$corner.log 2>&1 \
 	        || { tail -n 30 $(@D)/run/sdc_$${mode}_$$corner.log; exit 1; }; \
 	done; done
 	@for file in $(@D)/run/resolved/*.sdc.new; do \
@@ -82,15 +89,15 @@ $(HANDOFF)/%/views.done: $(HANDOFF)/%/views.stamp
 # one extraction, copied under each corner's name
 	cp $(call handoff_source,$*).gds $(@D)/$*.gds.new
 	@for corner in ss tt ff; do cp $(call handoff_source,$*).spef $(@D)/$*_$$corner.spef.new; done
-	@for mode in func shift ports; do cp constraints/$*.$$mode.sdc $(@D)/constraints/$*.$$mode.sdc.new; done
+	@for mode in func shift ports; do cp constraints/$(call handoff_level,$*).$$mode.sdc $(@D)/constraints/$*.$$mode.sdc.new; done
 	@for file in $(@D)/*.new $(@D)/constraints/*.new; do mv $$file $${file%.new}; done
 	@for file in $(call handoff_files,$*); do test -f $$file || { echo "handoff: $$file was not written"; exit 1; }; done
 	touch $@
 
 # manifest of both levels: view, file, its sha256 and what it was made from
-$(HANDOFF)/MANIFEST.txt: $(HANDOFF_LEVELS:%=$(HANDOFF)/%/views.done)
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_BLOCKS:%=$(HANDOFF)/%/views.done)
 	@{ printf '# view\tfile\tsha256\tsource\n'; \
-	for entry in $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level))); do \
+	for entry in $(foreach block,$(HANDOFF_BLOCKS),$(call handoff_views,$(block))); do \
 	    IFS=: read -r view file source <<< "$$entry"; \
 	    printf '%s\t%s\t%s\t%s\n' "$$view" "$$file" "$$(sha256sum < $$file | cut -d' ' -f1)" "$$source"; \
 	done; } > $@.new
@@ -106,12 +113,12 @@ handoff: $(HANDOFF)/MANIFEST.txt
 .PHONY: pin-map macro-map
 pin-map:
 	@mkdir -p $(HANDOFF)
-	python3 scripts/pin_map.py $(call handoff_source,stevia_cls).def > $(HANDOFF)/pin_map.rst
+	python3 scripts/pin_map.py $(call handoff_source,$(TOP_MODULE)).def > $(HANDOFF)/pin_map.rst
 	@cat $(HANDOFF)/pin_map.rst
 
 macro-map:
 	@mkdir -p $(HANDOFF)
-	python3 scripts/macro_map.py $(call handoff_source,cls_partition).def > $(HANDOFF)/macro_map.rst
+	python3 scripts/macro_map.py $(call handoff_source,$(PART_MODULE)).def > $(HANDOFF)/macro_map.rst
 	@cat $(HANDOFF)/macro_map.rst
 
 # The hand-off's own checks must refuse their bad inputs: the abstract cut a
@@ -137,3 +144,23 @@ test-handoff-checks:
 	! $(sdc_budget_check) $(HANDOFF_CASES)/no_budget.sdc > $(B)/handoff_cases/no_budget.log
 	grep -q "^0 budgets" $(B)/handoff_cases/no_budget.log
 	@echo "test-handoff-checks: the abstract cut and the budget check refused all four bad inputs"
+
+# A speed grade keeps release 1.1's top pins, so its top abstract must equal
+# release 1.1's hand-off abstract in every pin's name, direction, use, layer
+# and shape, and in size. The comparison must first refuse a copy of the
+# reference with req_valid moved by one track.
+HANDOFF_PIN_REFERENCE := $(B)/handoff_1.1/$(TOP_MODULE)/$(TOP_MODULE).lef
+HANDOFF_PIN_CASES := $(HANDOFF)/pin_cases
+COMPARE_PINS = python3 scripts/compare_pins.py --macro $(TOP_MODULE)
+
+.PHONY: handoff-pins
+handoff-pins: $(HANDOFF)/$(TOP_MODULE)/views.done
+	@test -f $(HANDOFF_PIN_REFERENCE) || { echo "handoff-pins: no $(HANDOFF_PIN_REFERENCE); make TOP_RELEASE=1.1 handoff writes it"; exit 1; }
+	@mkdir -p $(HANDOFF_PIN_CASES)
+	awk '/^  PIN req_valid$$/ { pin = 1 } pin && $$1 == "RECT" { $$3 += 0.96; $$5 += 0.96; pin = 0 } { print }' \
+	    $(HANDOFF_PIN_REFERENCE) > $(HANDOFF_PIN_CASES)/req_valid_moved.lef
+	! $(COMPARE_PINS) $(HANDOFF_PIN_REFERENCE) $(HANDOFF_PIN_CASES)/req_valid_moved.lef > $(HANDOFF_PIN_CASES)/req_valid_moved.log
+	@cat $(HANDOFF_PIN_CASES)/req_valid_moved.log
+	grep -q "^  pin req_valid on M4: " $(HANDOFF_PIN_CASES)/req_valid_moved.log
+	@echo "handoff-pins: the comparison refused an abstract with req_valid moved by one track"
+	$(COMPARE_PINS) $(HANDOFF_PIN_REFERENCE) $(HANDOFF)/$(TOP_MODULE)/$(TOP_MODULE).lef

@@ -1,7 +1,8 @@
 # Four-state run of the top from an unknown start and a minimum reset, on the
 # release's RTL, its synthesized netlists and each level's last stage.
 # Netlists are copied into the release's checks folder first and their build
-# folders only read.
+# folders only read. The copies take their module's name, which a speed
+# grade's levels keep.
 
 XCHECK := $(CHECKS)/xcheck
 XCHECK_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -39,6 +40,7 @@ define xcheck_verdict
 endef
 
 XCHECK_NETLIST_FILES = $(filter %/cls_pkg.sv,$(CHECK_RTL)) $(XCHECK_CELLS) models/fakeram_256x64.v
+XCHECK_NETLISTS := $(PART_MODULE).v $(TOP_MODULE).v
 
 .PHONY: xcheck xcheck-rtl xcheck-synth xcheck-layout xcheck-test-checks
 xcheck: xcheck-rtl xcheck-synth xcheck-layout
@@ -50,18 +52,18 @@ xcheck-rtl: $(CHECK_SOURCES)
 	$(call xcheck_verdict,$(XCHECK)/rtl/run.log)
 
 xcheck-synth: $(XCHECK)/cells/asap7_L.v $(XCHECK)/cells/asap7_SL.v $(CHECK_SOURCES)
-	$(call xcheck_copy,$(wildcard $(B)/cls_partition/synth.v),$(XCHECK)/synth/cls_partition.v)
-	$(call xcheck_copy,$(wildcard $(CHECK_TOP_SYNTH)),$(XCHECK)/synth/stevia_cls.v)
-	@$(call xcheck_run,$(XCHECK)/synth,$(XCHECK_NETLIST_FILES) $(XCHECK)/synth/cls_partition.v $(XCHECK)/synth/stevia_cls.v,,$(SIM_NETLIST),$(XCHECK)/synth/run.log) \
+	$(call xcheck_copy,$(wildcard $(B)/$(PARTITION)/synth.v),$(XCHECK)/synth/$(PART_MODULE).v)
+	$(call xcheck_copy,$(wildcard $(CHECK_TOP_SYNTH)),$(XCHECK)/synth/$(TOP_MODULE).v)
+	@$(call xcheck_run,$(XCHECK)/synth,$(XCHECK_NETLIST_FILES) $(XCHECK_NETLISTS:%=$(XCHECK)/synth/%),,$(SIM_NETLIST),$(XCHECK)/synth/run.log) \
 	    || { grep "^xcheck\|rror" $(XCHECK)/synth/run.log | head -n 30; exit 1; }
 	$(call xcheck_verdict,$(XCHECK)/synth/run.log)
 
 # Once the chains are stitched, scan_out follows a data register in function
 # and is left out of the check.
 xcheck-layout: $(XCHECK)/cells/asap7_L.v $(XCHECK)/cells/asap7_SL.v
-	$(call xcheck_copy,$(call xcheck_latest,cls_partition),$(XCHECK)/layout/cls_partition.v)
-	$(call xcheck_copy,$(call xcheck_latest,stevia_cls),$(XCHECK)/layout/stevia_cls.v)
-	@$(call xcheck_run,$(XCHECK)/layout,$(XCHECK_NETLIST_FILES) $(XCHECK)/layout/cls_partition.v $(XCHECK)/layout/stevia_cls.v,+scan_out_free,$(SIM_NETLIST),$(XCHECK)/layout/run.log) \
+	$(call xcheck_copy,$(call xcheck_latest,$(PARTITION)),$(XCHECK)/layout/$(PART_MODULE).v)
+	$(call xcheck_copy,$(call xcheck_latest,$(TOP)),$(XCHECK)/layout/$(TOP_MODULE).v)
+	@$(call xcheck_run,$(XCHECK)/layout,$(XCHECK_NETLIST_FILES) $(XCHECK_NETLISTS:%=$(XCHECK)/layout/%),+scan_out_free,$(SIM_NETLIST),$(XCHECK)/layout/run.log) \
 	    || { grep "^xcheck\|rror" $(XCHECK)/layout/run.log | head -n 30; exit 1; }
 	$(call xcheck_verdict,$(XCHECK)/layout/run.log)
 
@@ -72,7 +74,7 @@ xcheck-test-checks: xcheck-rtl xcheck-synth
 	grep -m 2 "^xcheck: cycle" $(XCHECK)/rtl/skip_reset.log
 	grep "xcheck: [0-9]* unknown values on the outputs" $(XCHECK)/rtl/skip_reset.log
 	grep -q "^xcheck: cycle 6: req_ready is x" $(XCHECK)/rtl/skip_reset.log
-	! $(call xcheck_run,$(XCHECK)/synth,$(XCHECK_NETLIST_FILES) $(XCHECK)/synth/cls_partition.v $(XCHECK)/synth/stevia_cls.v,+skip_reset,$(SIM_NETLIST),$(XCHECK)/synth/skip_reset.log)
+	! $(call xcheck_run,$(XCHECK)/synth,$(XCHECK_NETLIST_FILES) $(XCHECK_NETLISTS:%=$(XCHECK)/synth/%),+skip_reset,$(SIM_NETLIST),$(XCHECK)/synth/skip_reset.log)
 	grep -m 2 "^xcheck: cycle" $(XCHECK)/synth/skip_reset.log
 	grep "xcheck: [0-9]* unknown values on the outputs" $(XCHECK)/synth/skip_reset.log
 	@echo "xcheck-test-checks: both runs without reset showed unknown outputs"

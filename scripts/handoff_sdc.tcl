@@ -1,12 +1,13 @@
 # One mode's constraints with every port budget resolved on the routed block
 set block_name $::env(FLOW_BLOCK)
+set level_name [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : $block_name}]
 set out $::env(FLOW_OUT)
 set stage $::env(FLOW_STAGE)
 set corner $::env(FLOW_CORNERS)
 set mode $::env(FLOW_MODE)
 source flow/lib/corners.tcl
 source flow/lib/constraints.tcl
-source flow/$block_name/setup.tcl
+source flow/$level_name/setup.tcl
 
 read_db $out/$stage.odb
 read_spef $out/$stage.spef

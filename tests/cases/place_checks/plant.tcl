@@ -1,11 +1,12 @@
 # Plants one fault of each kind that the placement stage must refuse into
 # the placed partition, then runs the stage's checks on it.
-set block_name cls_partition
+# The level's settings are those of the folder it was read from.
 set out $::env(FLOW_OUT)
+set level_name [file tail $out]
 source flow/lib/libraries.tcl
 source flow/lib/constraints.tcl
 source flow/lib/checks.tcl
-source flow/$block_name/setup.tcl
+source flow/$level_name/setup.tcl
 
 read_db $out/2_place.odb
 read_constraints tests/cases/place_checks/bad.sdc
