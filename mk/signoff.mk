@@ -11,14 +11,16 @@ SIGNOFF_CONFIGS = signoff/$(PARTITION).toml $(TOP_SIGNOFF_CONFIG)
 # does not empty the first's.
 SIGNOFF_LOGS = $(CHECKS)/logs$(if $(strip $(SIGNOFF_ARGS)),_$(subst -,,$(firstword $(SIGNOFF_ARGS))))
 
-OWN_CHECKS := check-floorplan test-checks test-place-checks test-late-checks top-check top-test-checks \
+# A speed grade adds the SLVT share of both levels and its top pins against
+# release 1.1's.
+OWN_CHECKS := $(strip check-floorplan test-checks test-place-checks test-late-checks top-check top-test-checks \
     top-clock-report top-flat-timing scan-shift scan-test-checks xcheck xcheck-test-checks plan-compare \
-    $(if $(filter 1.1,$(TOP_RELEASE)),eco-test-checks)
+    $(if $(filter 1.1,$(TOP_RELEASE)),eco-test-checks) $(if $(filter 2.0,$(TOP_RELEASE)),slvt-share handoff-pins))
 LAST_CHECKS := check-withdrawn
 
-.PHONY: signoff signoff-build signoff-partition signoff-top signoff-1.0
+.PHONY: signoff signoff-build signoff-partition signoff-top signoff-1.0 signoff-1.1
 signoff:
-	@MAKE="$(MAKE) TOP_RELEASE=$(TOP_RELEASE)" OWN_THREADS=$(OWN_THREADS) SIGNOFF_LOGS=$(SIGNOFF_LOGS) \
+	@MAKE="$(MAKE) TOP_RELEASE=$(TOP_RELEASE)" TOP_RELEASE=$(TOP_RELEASE) OWN_THREADS=$(OWN_THREADS) SIGNOFF_LOGS=$(SIGNOFF_LOGS) \
 	    SIGNOFF_CONFIGS="$(SIGNOFF_CONFIGS)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" \
 	    OWN_CHECKS="$(OWN_CHECKS)" LAST_CHECKS="$(LAST_CHECKS)" scripts/signoff_all.sh
 
@@ -34,6 +36,9 @@ signoff-partition: gds views
 signoff-top: top-gds
 	signoff run $(TOP_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-# release 1.0's top, with its own checks and hand-off folders
+# the earlier releases' tops, each with its own checks and hand-off folders
 signoff-1.0:
 	$(MAKE) signoff TOP_RELEASE=1.0
+
+signoff-1.1:
+	$(MAKE) signoff TOP_RELEASE=1.1

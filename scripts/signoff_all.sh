@@ -1,13 +1,14 @@
 #!/bin/bash
-# usage: signoff_all.sh, from make signoff, with MAKE, OWN_THREADS,
-# SIGNOFF_LOGS, SIGNOFF_CONFIGS, SIGNOFF_JOBS, SIGNOFF_ARGS, OWN_CHECKS and
-# LAST_CHECKS in the environment.
+# usage: signoff_all.sh, from make signoff, with MAKE, TOP_RELEASE,
+# OWN_THREADS, SIGNOFF_LOGS, SIGNOFF_CONFIGS, SIGNOFF_JOBS, SIGNOFF_ARGS,
+# OWN_CHECKS and LAST_CHECKS in the environment.
 # Every step runs whatever failed before it. The sign-off levels run one
 # after the other, beside the own checks, and the checks that read their
 # output come last. The exit status is 1 when a step failed that
 # signoff/pending does not list.
 set -uo pipefail
 make=${MAKE:-make}
+: "${TOP_RELEASE:?make signoff sets TOP_RELEASE}"
 logs=$SIGNOFF_LOGS
 rm -rf "$logs"
 mkdir -p "$logs"
@@ -17,13 +18,14 @@ order=()
 
 note() { echo "signoff: $(date +%H:%M:%S) $*"; }
 
-# A failure is listed when signoff/pending has its row and the log shows
-# that miss and no other.
+# A failure is listed when signoff/pending has its row, the row names the
+# release, and the log shows that miss and no other.
 listed_row() {
     local step=$1 log=$2
     case $step in
         top-clock-report)
-            grep -q "^top_insertion_delay " signoff/pending \
+            awk -v release="release $TOP_RELEASE (" '/^top_insertion_delay / && index($0, release) { found = 1 }
+                END { exit !found }' signoff/pending \
                 && grep -q "^clock_report: mean insertion .* at SS is over the .* target" "$log" \
                 && grep -q "^clock_report: 1 port register arrivals or insertion delays off target" "$log" \
                 && echo top_insertion_delay ;;
