@@ -17,7 +17,7 @@ B := build
 # TOP_RELEASE=1.0 judges release 1.0's top alone; both share the partition
 # cls_partition. Each release keeps its own checks and hand-off folders, and
 # the own checks read its RTL, bench, synthesized top and last stage.
-TOP_RELEASE ?= 1.1
+TOP_RELEASE ?= 2.0
 # the modules of every level: a speed grade's levels keep the module names
 PART_MODULE := cls_partition
 TOP_MODULE := stevia_cls
@@ -243,7 +243,7 @@ WITHDRAWN_FILES = $(strip $(call layout_files,$(PARTITION),$(filter-out 6_final,
     $(addprefix $(VIEWS)/$(PART_MODULE),.gds .lef .sdc .v $(foreach corner,_ss _tt _ff,$(corner).lib $(corner).spef)) \
     $(TOP_VIEW_FILES) $(TOP_VIEWS)/cls_partition.gds \
     $(foreach block,$(HANDOFF_BLOCKS),$(call handoff_files,$(block))) \
-    $(SCAN)/netlists/$(PART_MODULE).v $(SCAN)/netlists/$(TOP_MODULE).v $(foreach run,synth layout,$(XCHECK_NETLISTS:%=$(XCHECK)/$(run)/%)) \
+    $(SCAN)/netlists/$(PARTITION).v $(SCAN)/netlists/$(TOP).v $(foreach run,synth layout,$(XCHECK_NETLISTS:%=$(XCHECK)/$(run)/%)) \
     $(TOP_FLAT)/$(TOP).v $(if $(filter $(GRADE),$(TOP_RELEASE_FOLDERS)),$(GRADE_RTL)))
 WITHDRAWN_FOLDERS = $(strip $(B)/$(PARTITION) $(B)/$(TOP) $(TOP_VIEWS) $(HANDOFF_BLOCKS:%=$(HANDOFF)/%) $(B)/signoff/$(PARTITION) \
     $(B)/signoff/$(TOP_SIGNOFF_NAME) $(SCAN) $(XCHECK) $(TOP_CASES) $(TOP_FLAT) $(filter-out $(GRADE),$(TOP_RELEASE_FOLDERS)) \

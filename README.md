@@ -118,27 +118,31 @@ outside the checkout.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: what CI runs on every landing |
-| `make place` | the partition from RTL to placement |
+| `make place` | the partition from RTL to placement (the speed grade's `cls_partition_1g2` by default) |
 | `make top-place` | the top from RTL to placement, with the partition's views |
-| `make signoff` | every level from RTL to GDS (release 1.0's top and the ECO on it), sign-off of `cls_partition` and `stevia_cls_eco`, and every own check on the same layout, each whatever failed before; one line a step at the end |
+| `make signoff` | release 2.0: both grade levels from RTL to GDS, sign-off of `cls_partition_1g2` and `stevia_cls_1g2`, and every own check on the same layout, each whatever failed before; one line a step at the end |
 | `make signoff SIGNOFF_ARGS=--record` | the same, renewing `runs/signoff.csv`; `SIGNOFF_ARGS=--release` applies the release bars (the two don't combine) |
+| `make signoff-1.1` | release 1.1: every level from RTL to GDS (release 1.0's top and the ECO on it), sign-off of `cls_partition` and `stevia_cls_eco`, and the own checks on `8_occupancy` |
 | `make signoff-1.0` | release 1.0: sign-off of `cls_partition` and `stevia_cls` and the own checks on `7_eco` |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, under `build/handoff_1.1` |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, under `build/handoff_2.0` (`handoff_1.1`, `handoff_1.0` with `TOP_RELEASE`) |
+| `make handoff-pins` | hold the grade's top abstract to release 1.1's hand-off abstract, pin by pin |
+| `make slvt-share` | the SLVT share of each level's own standard cells in its final DEF, against 25% |
 | `make check-floorplan`, `make top-check` | hold each level to its floorplan and scan targets |
 | `make check-withdrawn` | fail on any reference to `fakeram_256x128` in what the build, sign-off, the own checks and hand-off wrote |
-| `make plan-compare` | the workload on the built memory and on the 256x128 plan's, compared cycle by cycle |
+| `make plan-compare` | the workload on the built memory and on the 256x128 plan's, compared cycle by cycle; for the grade also every bench run on release 1.1's RTL and the grade's, with each moved report listed |
+| `make grade-sources` | the grade's RTL in `build/grade/src`: release 1.1's RTL with the patches of `grade_1g2/` |
 | `make scan-shift`, `make xcheck` | scan flush of every chain, four-state run after reset |
 | `make top-clock-report`, `make top-flat-timing` | the top's insertion delay and port window, timing across both levels |
-| `make eco-sources`, `make eco-synth` | release 1.1: the patched RTL in `build/eco/src`, and the patched RTL's synthesis |
+| `make eco-sources`, `make eco-synth` | release 1.1: the patched RTL in `build/eco/src`, and (with `TOP_RELEASE=1.1`) the patched RTL's synthesis |
 | `make bench-1.0` | release 1.0's bench in `build/bench_1.0/tb`: `tb/` with release 1.1's three bench patches reversed, compared with release 1.0's by SHA-256 |
-| `make eco-patch`, `make eco-test-checks` | the gate patch on release 1.0's routed netlist and its check, and the check refusing two bad patches |
-| `make eco-layout`, `make eco-gds`, `make eco-picture` | the ECO's stage `8_occupancy` on release 1.0's `7_eco`, its GDS and picture |
-| `make timing-profile` | the worst setup path of each path group at 943, 870 and 833 ps on the built layouts, with an SLVT swap trial, hold margins at FF and the SLVT share, in `build/profile` (record r11); it builds no layout |
+| `make eco-patch`, `make eco-test-checks` | with `TOP_RELEASE=1.1`: the gate patch on release 1.0's routed netlist and its check, and the check refusing two bad patches |
+| `make eco-layout`, `make eco-gds`, `make eco-picture` | with `TOP_RELEASE=1.1`: the ECO's stage `8_occupancy` on release 1.0's `7_eco`, its GDS and picture |
+| `make timing-profile` | with `TOP_RELEASE=1.1`: the worst setup path of each path group at 943, 870 and 833 ps on the built layouts, with an SLVT swap trial, hold margins at FF and the SLVT share, in `build/profile` (record r11); it builds no layout |
 
 `make signoff` exits 1 when a step failed that `signoff/pending` does not list, and 0 when every failed step is
 listed there; a listed miss is still printed as failed. Today only `top-clock-report`'s insertion delay is listed.
-The own checks, sign-off's output and the hand-off go to `build/checks_1.1`, `build/signoff` and `build/handoff_1.1`,
-and `TOP_RELEASE=1.0` gives release 1.0's in `build/checks_1.0` and `build/handoff_1.0`. Set `THREADS` (8 in the
+The own checks, sign-off's output and the hand-off go to `build/checks_2.0`, `build/signoff` and `build/handoff_2.0`,
+and `TOP_RELEASE=1.1` or `1.0` gives the earlier releases' in `build/checks_1.1` and `build/handoff_1.1`, and so on. Set `THREADS` (8 in the
 records) for the build and `SIGNOFF_JOBS` (10) for sign-off; the own checks run with 4 threads beside sign-off.
 
 ## Documents
