@@ -34,19 +34,21 @@ set port_group 16
 
 # power grid
 # The bumps sit on a 40 um grid for each supply, VSS half a pitch off VDD in
-# both directions. Each partition draws 87 mA (61.4 mW, most of it in its
-# macros), about 4.6 W/mm2, which single 1.6 um straps on M8 and M9 and
-# 0.544 um M7 straps every 10.8 um dropped by 6%. The deck allows M8 and M9
-# 2 um wide at most. M8 and M9 alternate 2 um straps of the two supplies,
-# 1 um apart on M8 and 3 um apart on M9, so that a bump's 16 um pad covers
-# two M9 straps of its supply and no point lies more than 5 um from one.
-# M7 straps of 0.64 um, its widest, come in pairs of the two supplies, 22
-# pairs to a column of partitions (5.32 um).
+# both directions. At 833 ps each partition draws 99 mA (69.6 mW, most of it
+# in its macros). The deck allows M8 and M9 2 um wide at most. M8 and M9
+# alternate 2 um straps of the two supplies, 1 um apart on M8. Release 1.1's
+# M9 straps 3 um apart dropped by 1.48% on VDD at this current, over the
+# 1.4% that leaves room in the top's 1.5% share, so the grade's M9 straps
+# stand 2 um apart, a pitch of 8 um for each supply, which puts a quarter
+# more metal on M9. A bump's 16 um pad still covers two M9 straps of its
+# supply, since the 20 um between a VDD and a VSS bump is two and a half
+# pitches. M7 straps of 0.64 um, its widest, come in pairs of the two
+# supplies, 22 pairs to a column of partitions (5.32 um).
 set bump_pitch 40.0
 set bump_pad 16.0
 set strap_width 2.0
 set strap_gap 1.0
-set m9_pitch 10.0
+set m9_pitch 8.0
 set upper_strap_width 0.64
 set m7_pairs_per_column 22
 set m7_pair_gap 0.72
