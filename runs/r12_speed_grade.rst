@@ -154,3 +154,27 @@ flow's extraction (design review, case S4)::
 The mean at SS is 306.4 ps, against release 1.1's 303.9 ps by the same
 extraction, so the grade misses the plan's 300 ps by about as much as
 release 1.1 did. No new attempt was made, and the miss stays listed.
+
+Sign-off of the top, first pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/stevia_cls_1g2.toml -j 10`` on the first pass's
+``7_eco`` (commit c32cc31's chains), 06:37 to 08:05, beside the own checks
+above, CI and two other layout runs: 28 checks passed, and the two that
+failed need the grade's rows in ``runs/signoff.csv``::
+
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed   (490 of the die's 2450 windows)
+    FAIL  levels       0 of 1 items passed   (the partition's report says FAIL, for its record row)
+    ERROR record       0 of 1 items passed
+    figures: synth_cells=8090 die_area_um2=2.4415e+05 power_mw=562.24 period_ns=0.833
+             setup_slack_ns=0.046391 hold_slack_ns=0.006439
+    SIGNOFF FAIL stevia_cls_1g2 (not signed off): 28 passed; failed: levels, record
+
+The static drop passed its 1.5% share, but only just: 1.48% on VDD and
+1.43% on VSS (``ir/VDD.log``, ``ir/VSS.log``), against release 1.1's 1.30%
+and 1.26%. The worst nodes are the partitions' own, on their centre lines
+(``u_partition_6`` at 0.68966 V), as in release 1.1 (record r06), and
+each partition now draws 99 mA instead of 87. The top's power rose from
+497 to 562 mW.
