@@ -166,13 +166,13 @@ top-bumps: $(B)/$(TOP)/1_floorplan.odb
 .PHONY: top-picture top-routed-picture
 top-picture: $(B)/$(TOP)/2_place.odb
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(B)/$(TOP)/2_place.def FLOW_PICTURE=$(B)/$(TOP)/placed.png FLOW_PICTURE_WIDTH=3600 \
+	QT_QPA_PLATFORM=offscreen FLOW_PARTITION_LEF=$(TOP_VIEWS)/cls_partition.lef FLOW_DEF=$(B)/$(TOP)/2_place.def FLOW_PICTURE=$(B)/$(TOP)/placed.png FLOW_PICTURE_WIDTH=3600 \
 	    openroad -threads $(THREADS) -no_splash -exit scripts/top_picture.tcl > $(B)/$(TOP)/picture.log 2>&1
 	convert $(B)/$(TOP)/placed.png -resize 900x -colors 64 doc/images/$(TOP)_placed.png
 
 top-routed-picture: $(TOP_FINAL).odb
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(TOP_FINAL).def FLOW_PICTURE=$(B)/$(TOP)/routed.png FLOW_PICTURE_WIDTH=3600 \
+	QT_QPA_PLATFORM=offscreen FLOW_PARTITION_LEF=$(TOP_VIEWS)/cls_partition.lef FLOW_DEF=$(TOP_FINAL).def FLOW_PICTURE=$(B)/$(TOP)/routed.png FLOW_PICTURE_WIDTH=3600 \
 	    FLOW_PICTURE_WIRES=1 FLOW_PICTURE_LAYERS="M2 M3 M4 M5 M6 M7 V2 V3 V4 V5 V6" \
 	    openroad -threads $(THREADS) -no_splash -exit scripts/top_picture.tcl > $(B)/$(TOP)/routed_picture.log 2>&1
 	convert $(B)/$(TOP)/routed.png -resize 900x -colors 64 doc/images/$(TOP)_routed.png

@@ -178,3 +178,65 @@ and 1.26%. The worst nodes are the partitions' own, on their centre lines
 (``u_partition_6`` at 0.68966 V), as in release 1.1 (record r06), and
 each partition now draws 99 mA instead of 87. The top's power rose from
 497 to 562 mW.
+
+Scan chains stitched by location
+--------------------------------
+
+At placement the first pass had one failing group, the scan hops
+(``u_update_engine.table_mask[3][2]`` to ``scan_out[5]`` through 15
+buffers across the die, -25.8 ps with ideal clocks), and release 1.1's
+profile had found such hops 60 to 78 ps short after routing. The top's
+chains are now stitched after the first global placement, from the
+database's locations (commit 7ddac82, ``flow/stevia_cls_1g2/scan.tcl``).
+Chain k runs from ``scan_in[k]`` through a lead run of top flops to a flop
+near partition k's ``scan_in`` pin, through the partition, from its
+``scan_out`` pin to a nearby flop and through a return run to a flop
+beside ``scan_out[k]``. The flops beside the ``scan_out`` pins are picked
+first, since that port's 425 ps budget is the tightest. Release 1.x keeps
+its stitching (``scan_in[k]`` straight into partition k).
+
+======= =================== ============= ============= =============
+chain   top flops ahead of  hop into the  hop out of    hop to
+        and behind the      partition     the partition ``scan_out``
+        partition
+======= =================== ============= ============= =============
+0       344 and 86          5 um          12 um         108 um
+1 to 6  427 to 429, 1 or 2  10 to 246 um  28 to 56 um   56 to 227 um
+7       99 and 330          32 um         19 um         54 um
+======= =================== ============= ============= =============
+
+Hops are from the first placement. The channel between the partition rows
+holds only the reset tree's flops, so chains 3 to 6 enter their partitions
+from flops 127 to 246 um away, and chains 6 and 7 cross the die once
+between two top flops (about 600 um, a whole cycle between registers).
+Every chain is 2,594 or 2,595 flops long. At placement every scan endpoint
+in function kept +87.7 ps or more, and after the ECO stage ``scan_out``
++138.4 ps, the partitions' ``scan_in`` +296.9 ps and the top flops' scan
+inputs +231.5 ps.
+
+Setup repair at the clock stage then took 477 buffers out, half of them in
+the scan enable tree, which left nets of 45 loads, against the top check's
+fan-out limit of 24 (release 1.1's widest net had 20). The grade's clock
+stage now holds the tree's 239 buffers through repair (commit 716fe98),
+and ``top-check`` passes with at most 24 loads a net. The top check walks
+chains with flops ahead of the partition too, and refuses a chain cut at
+its partition (``top-test-checks``, at both releases).
+
+The upper grid
+--------------
+
+The first sign-off read 1.48% of static drop on VDD, over the 1.4% at
+which the plan strengthens the top's M8 and M9 grid before closure. M8 is
+at its densest already (2 um straps, 1 um apart, the widest the deck
+allows), so the grade's M9 straps of each supply stand every 8 um instead
+of 10 (commit 64d1a36), a quarter more metal on M9 and more M8 to M9 via
+arrays. A bump's 16 um pad still covers two M9 straps of its supply. The
+feed points were written again (``make top-bumps``).
+
+The top with both changes, in a development build at 8 threads (commit
+64d1a36, 08:09 to 08:20)::
+
+    7_eco: 0 router violations, 0 wiring faults
+    7_eco: setup 90.1 ps (TNS 0.0) at SS, hold 9.0 ps at FF and 23.8 at SS; Design area 109782 um^2 46% utilization.
+    7_eco: registers at 311.5 ps (SS), 8 macros at 159.2 to 195.1 ps, mean offset -131.7 ps
+    7_eco shift: setup slack 6407.7 ps at SS, hold slack 9.0 ps at FF and 23.8 at SS

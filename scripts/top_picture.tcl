@@ -1,12 +1,13 @@
 # Layout picture of the top from a stage's DEF: openroad -exit top_picture.tcl,
 # with FLOW_DEF and FLOW_PICTURE set, FLOW_PICTURE_LAYERS for layers to show and
-# FLOW_PICTURE_WIRES for signal and clock wires without supplies and fill
+# FLOW_PICTURE_WIRES for signal and clock wires without supplies and fill,
+# FLOW_PARTITION_LEF for the partition abstract of another release
 set platform $::env(FLOW_HOME)/platforms/asap7
 source build/release/macros.tcl
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 foreach lef $release_lefs { read_lef $lef }
-read_lef build/top_views/cls_partition.lef
+read_lef [expr {[info exists ::env(FLOW_PARTITION_LEF)] ? $::env(FLOW_PARTITION_LEF) : "build/top_views/cls_partition.lef"}]
 read_def $::env(FLOW_DEF)
 
 # Cells, partitions and pins only, unless layers or wires are asked for.
