@@ -126,6 +126,8 @@ def main():
     parser.add_argument("reference", help="abstract whose pins must be kept")
     parser.add_argument("lef", help="abstract to check")
     parser.add_argument("--macro", required=True)
+    parser.add_argument("--supply-layers", action="store_true",
+                        help="hold supply pins to their direction, use and layers only, not their shapes")
     args = parser.parse_args()
 
     try:
@@ -136,6 +138,7 @@ def main():
         return 1
 
     differences = []
+    supplies = []
     if size != reference_size:
         differences.append(f"SIZE {' BY '.join(size)}, reference {' BY '.join(reference_size)}")
     for name in sorted(set(reference) - set(pins)):
@@ -147,6 +150,13 @@ def main():
         for key in ("DIRECTION", "USE"):
             if old[key] != new[key]:
                 differences.append(f"pin {name}: {key} {new[key]}, reference {old[key]}")
+        if args.supply_layers and new["USE"] in ("POWER", "GROUND"):
+            if sorted(old["shapes"]) != sorted(new["shapes"]):
+                differences.append(f"pin {name}: layers {' '.join(sorted(new['shapes']))}, "
+                                   f"reference {' '.join(sorted(old['shapes']))}")
+            else:
+                supplies.append(name)
+            continue
         for layer in sorted(set(old["shapes"]) | set(new["shapes"])):
             old_shapes = old["shapes"].get(layer, [])
             new_shapes = new["shapes"].get(layer, [])
@@ -163,8 +173,12 @@ def main():
         if len(differences) > 40:
             print(f"  and {len(differences) - 40} more")
         return 1
-    print(f"compare_pins: {args.macro}: {len(pins)} pins, {shapes} shapes and SIZE {' BY '.join(size)} "
+    compared = len(pins) - len(supplies)
+    shapes -= sum(len(s) for name in supplies for s in pins[name]["shapes"].values())
+    print(f"compare_pins: {args.macro}: {compared} pins, {shapes} shapes and SIZE {' BY '.join(size)} "
           f"equal to {args.reference}")
+    if supplies:
+        print(f"compare_pins: supply pins {', '.join(supplies)} on the same layers, their shapes not compared")
     return 0
 
 
