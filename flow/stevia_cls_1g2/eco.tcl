@@ -4,7 +4,43 @@ set eco_setup_margin 5
 set eco_hold_margin 5
 
 proc eco_edits {} {
+    release_scan_enable_tree
     port_buffers
+}
+
+# The clock stage holds the scan enable tree through repair, and some of its
+# nets then keep the long wires of the first placement (1.5 ns of slew at the
+# return gate's enable). The tree is released here and repaired for slew and
+# load, with every other net held, since the repair would also buffer 500
+# routed nets over the partitions that sign-off passes as they are.
+proc release_scan_enable_tree {} {
+    set block [ord::get_db_block]
+    set nets [list [[$block findBTerm scan_en] getNet]]
+    set tree {}
+    set buffers 0
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        dict set tree [$net getName] 1
+        unset_dont_touch [get_nets [$net getName]]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            unset_dont_touch [get_cells [$inst getName]]
+            lappend nets [[$inst findITerm Y] getNet]
+            incr buffers
+        }
+    }
+    set held {}
+    foreach net [$block getNets] {
+        if {[dict exists $tree [$net getName]] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    repair_design
+    foreach net $held { $net setDoNotTouch 0 }
+    puts "eco: scan enable tree of $buffers buffers released and repaired, [llength $held] other nets held"
 }
 
 # Sign-off wants a buffer between every switching input and its logic.
