@@ -62,16 +62,10 @@ scan-shift: $(SCAN)/$(PARTITION)/shift.log $(SCAN)/$(TOP)/shift.log
 
 # Bad inputs: a cut chain and two swapped flops in the partition, and two
 # swapped flops of the top. The tracer must refuse each, and a shift against
-# the intact chains must fail on the broken chain alone. The speed grade's
-# chain 7 has most of its top flops after the partition, so its swap goes
-# there.
+# the intact chains must fail on the broken chain alone.
 SCAN_CASES := $(SCAN)/cases
 SCAN_BREAK = python3 tests/cases/scan_break/break_chain.py
-ifeq ($(TOP_RELEASE),2.0)
-SCAN_TOP_SWAP := 7 300 303
-else
 SCAN_TOP_SWAP := 5 200 203
-endif
 
 define scan_case
 mkdir -p $(SCAN_CASES)/$(1)

@@ -68,14 +68,15 @@ proc scan_link {block previous inst} {
     return $net
 }
 
-# Chain k runs from scan_in[k] through a lead run of top flops to an entry
-# flop beside partition k's scan_in pin, and from an exit flop beside its
-# scan_out pin through a return run to a last flop beside scan_out[k], all by
-# the places of the first placement. The last flops are picked first, since
+# Chain k runs from scan_in[k] into partition k, as the RTL wires it, and
+# from an exit flop beside the partition's scan_out pin through the top's
+# flops to a last flop beside scan_out[k], all by the places of the first
+# placement. The last flops are picked first, since
 # scan_out has the tightest budget, and a last flop nearer the partition than
 # any free flop is its exit too. A flop within return_detour of the way from
 # exit to last joins that return run, and the rest are cut into sectors of
 # the fan around the scan_in ports, so that the chains get equal shares.
+# Each chain takes its sector after the partition, ahead of its return run.
 proc stitch_scan_chains {count column_width {return_detour 0.1}} {
     set block [ord::get_db_block]
     set flops [scan_flops $block]
@@ -217,18 +218,14 @@ proc stitch_scan_chains {count column_width {return_detour 0.1}} {
     for {set chain 0} {$chain < $count} {incr chain} {
         set partition [lindex $partitions $chain]
         set name [$partition getName]
-        set lead [concat [lindex $leads $chain] [list [lindex $entries $chain]]]
-        set back [concat [list [lindex $exits $chain]] [lindex $returns $chain]]
+        # scan_in[k] keeps the RTL's wire to the partition, since sign-off
+        # compares a hardened block's inputs with the synthesized netlist, its
+        # scan inputs too. The flops that would lead into the partition follow
+        # it instead, from the entry flop beside its scan_in pin back towards
+        # the scan_in ports, before the return run.
+        set back [concat [list [lindex $exits $chain] [lindex $entries $chain]] [lreverse [lindex $leads $chain]] \
+            [lindex $returns $chain]]
         if {[lindex $lasts $chain] ne [lindex $exits $chain]} { lappend back [lindex $lasts $chain] }
-
-        # The lead run takes the place of the RTL's wire from scan_in[k] to the
-        # partition. Function does not see it, because scan_en low deselects
-        # every scan input.
-        set head [$partition findITerm scan_in\[0\]]
-        $head disconnect
-        set net [port_net $block scan_in\[$chain\]]
-        foreach inst $lead { set net [scan_link $block $net $inst] }
-        $head connect $net
 
         set tail [$partition findITerm scan_out\[3\]]
         $tail disconnect
@@ -239,18 +236,14 @@ proc stitch_scan_chains {count column_width {return_detour 0.1}} {
 
         # hops, in um of the first placement
         set between 0.0
-        foreach run [list $lead $back] {
-            foreach a [lrange $run 0 end-1] b [lrange $run 1 end] {
-                set between [expr {max($between, [scan_manhattan [dict get $places $a] [dict get $places $b]])}]
-            }
+        foreach a [lrange $back 0 end-1] b [lrange $back 1 end] {
+            set between [expr {max($between, [scan_manhattan [dict get $places $a] [dict get $places $b]])}]
         }
-        puts [format "scan: chain %d: %d top flops, %d before %s and %d after; hops %.0f um from scan_in, %.0f into and %.0f out of the partition, %.0f to scan_out, at most %.0f between flops" \
-            $chain [expr {[llength $lead] + [llength $back]}] [llength $lead] $name [llength $back] \
-            [scan_manhattan [lindex $inputs $chain] [dict get $places [lindex $lead 0]]] \
-            [scan_manhattan [dict get $places [lindex $entries $chain]] [lindex $heads $chain]] \
+        puts [format "scan: chain %d: %d top flops after %s; hops %.0f um from scan_in into the partition, %.0f out of it, %.0f to scan_out, at most %.0f between flops" \
+            $chain [llength $back] $name [scan_manhattan [lindex $inputs $chain] [lindex $heads $chain]] \
             [scan_manhattan [lindex $tails $chain] [dict get $places [lindex $exits $chain]]] \
             [scan_manhattan [dict get $places [lindex $back end]] [lindex $outputs $chain]] $between]
-        lappend lengths [expr {[llength $lead] + [llength $back]}]
+        lappend lengths [llength $back]
     }
     puts "scan: $count chains, top flops on each: [join $lengths {, }]"
     return $lengths
