@@ -222,10 +222,11 @@ proc stitch_scan_chains {count column_width {return_detour 0.1}} {
         # compares a hardened block's inputs with the synthesized netlist, its
         # scan inputs too. The flops that would lead into the partition follow
         # it instead, from the entry flop beside its scan_in pin back towards
-        # the scan_in ports, before the return run.
-        set back [concat [list [lindex $exits $chain] [lindex $entries $chain]] [lreverse [lindex $leads $chain]] \
-            [lindex $returns $chain]]
-        if {[lindex $lasts $chain] ne [lindex $exits $chain]} { lappend back [lindex $lasts $chain] }
+        # the scan_in ports, before the return run, and the last flop beside
+        # scan_out[k] always ends the chain.
+        set back [concat [list [lindex $entries $chain]] [lreverse [lindex $leads $chain]] [lindex $returns $chain] \
+            [list [lindex $lasts $chain]]]
+        if {[lindex $exits $chain] ne [lindex $lasts $chain]} { set back [linsert $back 0 [lindex $exits $chain]] }
 
         set tail [$partition findITerm scan_out\[3\]]
         $tail disconnect
