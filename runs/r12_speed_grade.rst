@@ -187,32 +187,47 @@ At placement the first pass had one failing group, the scan hops
 buffers across the die, -25.8 ps with ideal clocks), and release 1.1's
 profile had found such hops 60 to 78 ps short after routing. The top's
 chains are now stitched after the first global placement, from the
-database's locations (commit 7ddac82, ``flow/stevia_cls_1g2/scan.tcl``).
-Chain k runs from ``scan_in[k]`` through a lead run of top flops to a flop
-near partition k's ``scan_in`` pin, through the partition, from its
-``scan_out`` pin to a nearby flop and through a return run to a flop
-beside ``scan_out[k]``. The flops beside the ``scan_out`` pins are picked
-first, since that port's 425 ps budget is the tightest. Release 1.x keeps
-its stitching (``scan_in[k]`` straight into partition k).
+database's locations (``flow/stevia_cls_1g2/scan.tcl``). Release 1.x keeps
+its own stitching.
 
-======= =================== ============= ============= =============
-chain   top flops ahead of  hop into the  hop out of    hop to
-        and behind the      partition     the partition ``scan_out``
-        partition
-======= =================== ============= ============= =============
-0       344 and 86          5 um          12 um         108 um
-1 to 6  427 to 429, 1 or 2  10 to 246 um  28 to 56 um   56 to 227 um
-7       99 and 330          32 um         19 um         54 um
-======= =================== ============= ============= =============
+The first version (commit 7ddac82) also led each chain into its partition
+from a top flop beside the partition's ``scan_in`` pin, as the plan asks.
+The first record run (commit 2058f87) then failed sign-off's ``equiv`` and
+``rtl`` on exactly those eight pins::
 
-Hops are from the first placement. The channel between the partition rows
-holds only the reset tree's flops, so chains 3 to 6 enter their partitions
-from flops 127 to 246 um away, and chains 6 and 7 cross the die once
-between two top flops (about 600 um, a whole cycle between registers).
-Every chain is 2,594 or 2,595 flops long. At placement every scan endpoint
-in function kept +87.7 ps or more, and after the ECO stage ``scan_out``
-+138.4 ps, the partitions' ``scan_in`` +296.9 ps and the top flops' scan
-inputs +231.5 ps.
+    FAIL  equiv        5 of 6 items passed
+            fail macros: 8 of 1648 macro inputs differ from the synthesised netlist: u_partition_7/scan_in[0], ...
+    FAIL  rtl          5 of 6 items passed
+            fail macros: 8 of 1648 macro inputs differ from the RTL: u_partition_7/scan_in[0], ...
+
+Sign-off compares every input of a hardened block, scan inputs included,
+and its ``[[inserted]]`` entry takes top ports only: a trial with
+``u_partition_*/scan_in*`` added stopped with "matches no port of the final
+netlist". So ``scan_in[k]`` keeps the RTL's wire into partition k (commit
+f32e5f9), and the pending list carries the plan's entry from a flop as a
+``tool:`` row. Chain k now runs from ``scan_in[k]`` into partition k, from
+an exit flop beside the partition's ``scan_out`` pin through the top's
+flops, and ends on a flop beside ``scan_out[k]``; the flops beside the
+``scan_out`` pins are picked first, since that port's 425 ps budget is the
+tightest. A first try of this order let chains 2 to 5 end 500 um from
+their pins (-34.1 ps at placement), and the last flop now always ends the
+chain (commit 06696a8). Hops of the first placement:
+
+======= ============ ============= ============= ============= ==============
+chain   top flops    ``scan_in``   out of the    to            longest hop
+                     to the        partition     ``scan_out``  between flops
+                     partition
+======= ============ ============= ============= ============= ==============
+0 to 2  430          137 to 252 um 12 to 56 um   108 to 227 um 74 to 389 um
+3 to 5  430          356 to 472 um 28 to 56 um   56 to 92 um   470 to 501 um
+6, 7    429          588, 704 um   45, 19 um     208, 54 um    620, 771 um
+======= ============ ============= ============= ============= ==============
+
+The hop from ``scan_in[k]`` into the partition is the RTL's wire, as in
+release 1.1, and is timed like any input with its 150 ps budget; at
+placement ``scan_in[7]`` to ``u_partition_7`` is the worst path of the top
+at +32.6 ps with ideal clocks. The long hops between flops have a whole
+cycle. Every chain is 2,594 or 2,595 flops long.
 
 Setup repair at the clock stage then took 477 buffers out, half of them in
 the scan enable tree, which left nets of 45 loads, against the top check's
