@@ -255,3 +255,64 @@ The top with both changes, in a development build at 8 threads (commit
     7_eco: setup 90.1 ps (TNS 0.0) at SS, hold 9.0 ps at FF and 23.8 at SS; Design area 109782 um^2 46% utilization.
     7_eco: registers at 311.5 ps (SS), 8 macros at 159.2 to 195.1 ps, mean offset -131.7 ps
     7_eco shift: setup slack 6407.7 ps at SS, hold slack 9.0 ps at FF and 23.8 at SS
+
+The scan enable tree's slew
+---------------------------
+
+The first record run's sign-off also failed ``electrical``: the return
+gate's enable (``u_result_format.u_return_gate.u_cell/SE``) at 1.52 ns of
+slew against 0.32 ns, driven from ``rebuffer57`` 470 um away. The clock
+stage had held the scan enable tree against removal, and with it against
+the later repairs. The ECO stage now releases the tree and repairs its
+slew and load with every other net held (70 buffers on 64 of its nets,
+commit 0631b6e); without the hold, the repair had also buffered 500 routed
+nets over the partitions and taken 49 ps of setup. The first record run
+was stopped at 09:28, once its top had failed these three checks; its
+partition had passed (SIGNOFF PASS, 28 checks) and its own checks had
+failed only ``handoff-pins``, which read release 1.1's hand-off abstract
+from the build folder and now reads a committed copy
+(``tests/reference/stevia_cls_1.1_pins.lef``, commit 864f376).
+
+The record run
+--------------
+
+``make THREADS=8 SIGNOFF_JOBS=10 signoff SIGNOFF_ARGS=--record`` in a fresh
+clone of commit 06696a8 beside the project, with ``build/`` linked to an
+empty folder, from 09:35 on 2026-12-25. The build took 8 minutes, from RTL
+to both levels' GDS and the hand-off. Its top equals the development
+build's ``7_eco.def`` (MD5 9f6c9f1e...), and the routed picture in
+``doc/images`` is of that file. Sign-off of the partition ran from 09:43
+to 09:53 and the top's from 09:53, beside the own checks and a local CI
+run::
+
+    SIGNOFF PASS cls_partition_1g2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: synth_cells=7019 die_area_um2=13400 power_mw=69.609 period_ns=0.833
+             setup_slack_ns=0.035859 hold_slack_ns=0.010119 (ir_drop_pct=0.54)
+
+The own checks, in the order they ran::
+
+    check-floorplan passed     test-checks passed      test-place-checks passed
+    test-late-checks passed    top-check passed        top-test-checks passed
+    top-clock-report listed    top-flat-timing passed  scan-shift passed
+    scan-test-checks passed    xcheck passed           xcheck-test-checks passed
+    plan-compare passed        slvt-share passed       handoff-pins passed
+
+From their logs::
+
+    top_check: scan_en reaches 3455 scan enables, at most 24 loads a net
+    clock_report: 7_eco SS insertion 297.2 to 312.2 ps, mean 307.3 ps over 3438 registers
+    clock_report: 7_eco FF insertion 204.4 to 215.4 ps, mean 210.9 ps over 3438 registers
+    flat: func SS setup 29.5 ps (TNS 0.0), hold 24.7 ps; between registers setup 29.5 ps, hold 24.7 ps
+    flat: func FF setup 222.4 ps (TNS 0.0), hold 7.1 ps; between registers setup 371.3 ps, hold 7.1 ps
+    flat: shift SS setup 6432.7 ps (TNS 0.0), hold 33.9 ps
+    flat: shift FF setup 6533.8 ps (TNS 0.0), hold 13.1 ps
+    scan_shift: all 4 chains passed (partition); all 8 chains passed (top), 256 bits each
+    slvt_share: cls_partition_1g2: 989 SLVT of 9040 standard cells, 10.9%
+    slvt_share: stevia_cls_1g2: 1825 SLVT of 13420 standard cells, 13.6%
+    plan-compare: all 12 runs passed on release_1.1 and grade, no lookup result moved
+    compare_pins: stevia_cls: 198 pins, 198 shapes and SIZE 698.814 BY 349.38 equal to tests/reference/stevia_cls_1.1_pins.lef
+
+``rst_n`` to ``res_valid`` meets by +163.4 ps in the flat session at SS.
+The flow's own extraction gives +24.0 ps of setup at SS and +7.1 ps of
+hold at FF on ``7_eco``, and the clock report's only miss is the listed
+insertion delay (307.3 ps against the plan's 300 ps).

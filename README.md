@@ -12,6 +12,31 @@ eight macros each, under the top `stevia_cls`.
 
 ![routed top](doc/images/stevia_cls_routed.png)
 
+**Release 2.0 (in progress): the 1.2 GHz speed grade, levels `cls_partition_1g2` and `stevia_cls_1g2`.** Release
+1.1's function, ports, outline and pins, laid out again from RTL at 833 ps with no RTL change (`make signoff` now builds
+and signs off the grade). `make THREADS=8 SIGNOFF_JOBS=10 signoff SIGNOFF_ARGS=--record` on a clean checkout of commit
+06696a8 (from 09:35 on 2026-12-25) built both levels in 8 minutes; the partition gave SIGNOFF PASS (28 checks) and
+every own check passed but the listed insertion delay. The top's sign-off was still running when these files were
+written. The release bars (`--release`) are the next step. Figures and runs are in record r12
+(`runs/r12_speed_grade.rst`).
+
+![routed top of the speed grade](doc/images/stevia_cls_1g2_routed.png)
+
+| target | limit | partition, 2.0 | top, 2.0 | release 1.1 (partition, top) |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 28 checks | running at this commit | PASS, PASS |
+| setup at SS, 5% OCV, 28 ps | at least 0 | +35.9 ps by sign-off, +27.7 by the flow | +24.0 ps by the flow | +30.1, +25.8 ps at 943 ps |
+| hold at FF | at least 0 | +10.1 ps | +7.1 ps by the flow | +8.5, +7.3 ps |
+| flat timing across both levels | at least 0 | | func SS +29.5 ps, FF hold +7.1 ps; shift met | +5.5 ps, +7.2 ps |
+| static IR drop | 1.0% / 1.5% | 0.54% | 1.48% VDD in the first pass (M9 straps every 10 um); the record's with 8 um straps is running | 0.37%, 1.30% |
+| power, workload | | 69.6 mW | 562 mW in the first pass | 61.4, 497.2 mW |
+| SLVT share | at most 25% | 10.9% | 13.6% | |
+| cells after synthesis | 14,000 / 16,000 | 7,019 | 8,090 | 7,004, 8,029 |
+| die area | 13,401 / 244,200 um2 | 13,400 um2 | 244,152 um2 | the same |
+| lookups | 48 cycles; 1,000 and 750 a kcycle | 48, 1,000, 867 | 48, 1,000, 867; no report moved against release 1.1 | the same |
+| coverage, mutants | 90%; 85% and 70% | 100%, 100%; 29/30, 20/20 | 98.9%, 96.9%; 28/30, 20/20 (first pass) | |
+| insertion delay at SS, FF | 300 ps at SS (plan) | 181.4 ps at SS | 307.3 ps, 210.9 ps by the flow: listed | 311.6 ps by sign-off |
+
 **Release 1.1 (commit 1208a79): the occupancy query (opcode 4), as an ECO on release 1.0's routed top. Both levels give SIGNOFF PASS from one `make signoff` of a clean checkout, and both passed the release bars on that build.**
 `make signoff SIGNOFF_ARGS=--record` built every level from RTL to GDS, release 1.0's top and the ECO's own stage
 `8_occupancy` included, signed off `cls_partition` and `stevia_cls_eco`, and ran every own check on the ECO'd
@@ -84,16 +109,12 @@ check; constraints by mode; the clock entry at the notch and the scripted trunk;
 
 Open:
 
-- Release 2.0, the 1.2 GHz speed grade of release 1.1 (levels `cls_partition_1g2` and `stevia_cls_1g2`,
-  `make TOP_RELEASE=2.0`), is being closed. Its bench is `tb/`, which now holds release 1.1's bench; release 1.0
-  reads a copy with the three bench patches reversed (`make bench-1.0`), which equals release 1.0's bench byte for
-  byte, and release 1.1's layouts still rebuild equal to record r10's. Both levels went from RTL to GDS at 833 ps on
-  the first pass with release 1.1's flow settings and no RTL change (commit c32cc31): the flow's setup and hold are
-  +27.7 and +10.1 ps in the partition and +30.2 and +11.8 ps at the top, with no router violation, and flat
-  timing across both levels meets (+41.9 ps setup at SS, +10.1 ps hold at FF, `rst_n` to `res_valid` +88.3 ps).
-  The partition's first sign-off passed every check but `record`, which needs the grade's row in
-  `runs/signoff.csv`. Still to come: the top's chains stitched by location, the grade's own checks and hand-off,
-  a recorded `make signoff` of both levels and the release bars (record r12).
+- Release 2.0: the top's recorded sign-off, then the release bars at both levels and `check-withdrawn` after them.
+  The top's insertion delay misses the plan's 300 ps (307.3 ps at SS by the flow) and is listed in
+  `signoff/pending`. The plan's entry into each partition from a top flop beside its `scan_in` pin could not be
+  kept, since sign-off compares the partitions' scan inputs with the synthesized netlist and takes only top ports as
+  inserted scan; `scan_in[k]` keeps the RTL's wire into partition k, and the row `scan_partition_entry` in
+  `signoff/pending` says so (`tool:`).
 - The top's insertion delay, 303.9 ps at SS by the flow and 311.6 ps by sign-off, against 300 ps (487 ps before the
   three recorded attempts). Slack, hold and the port window pass. It stays in `signoff/pending`
   (`runs/r04_top_insertion.rst`).
