@@ -316,3 +316,32 @@ From their logs::
 The flow's own extraction gives +24.0 ps of setup at SS and +7.1 ps of
 hold at FF on ``7_eco``, and the clock report's only miss is the listed
 insertion delay (307.3 ps against the plan's 300 ps).
+
+The top's sign-off ran from 09:53. Every check passed but ``ir``::
+
+    FAIL  ir           1 of 2 items passed, 4532 s
+            fail drop/VDD: 1.5379 % (at most 1.5), 10.8 mV at u_partition_7 (642.06, 63.537)
+            note: static, with ideal supplies: VDD at the 1112 points of power.sources; VSS at the 1000 points of power.sources
+
+``ir/VSS.log`` gives 1.32%. Against the first pass, whose M9 straps stood
+every 10 um, VSS fell from 1.43% and VDD rose from 1.48%, and the worst node
+moved from ``u_partition_6`` (0.68966 V) to ``u_partition_7`` (0.68924 V),
+the partition at the east end of the south row. So the denser M9 straps
+did not cure the drop, which lies between M9 and the partitions' supply
+nodes (record r06 found it in the M7 straps and the partitions' own M6
+straps), and they moved VDD's straps against the M7 pairs and the east
+edge. The cause is not found yet; the next step reads the voltage of each
+layer around ``u_partition_7`` before another grid is tried, judged by
+``--only power,ir``. The top is not signed off until then, and its rows in
+``runs/signoff.csv`` come from this failing run.
+
+The run ended at 11:23 with ``check-withdrawn`` passed last::
+
+    SIGNOFF FAIL stevia_cls_1g2 (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: synth_cells=8090 die_area_um2=2.4415e+05 power_mw=562.32 period_ns=0.833
+             setup_slack_ns=0.04172 hold_slack_ns=0.006664 timed_endpoints=17114
+    signoff: 17 passed, 1 failed and listed in signoff/pending, 1 failed; logs in build/checks_2.0/logs_record
+
+Sign-off's clock arrival is 317.9 ps at SS and 220.3 ps at FF, port skew
+7.7 ps; coverage 98.9% of lines and 96.9% of branches, mutants 28 of 30
+and 20 of 20. ``runs/signoff.csv`` holds both levels' rows from this run.

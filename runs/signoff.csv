@@ -14,6 +14,21 @@ cls_partition,setup_slack_ns,0.030138
 cls_partition,synth_cells,7004
 cls_partition,timed_endpoints,10258
 cls_partition,wire_length_um,133106
+cls_partition_1g2,bench_latency_cycles,48
+cls_partition_1g2,bench_lookups_per_kcycle,1000
+cls_partition_1g2,bench_split_lookups_per_kcycle,867
+cls_partition_1g2,cell_area_um2,1420
+cls_partition_1g2,core_area_um2,12904.2
+cls_partition_1g2,die_area_um2,13400.5
+cls_partition_1g2,excepted_endpoints,0
+cls_partition_1g2,exceptions,2
+cls_partition_1g2,hold_slack_ns,0.010119
+cls_partition_1g2,period_ns,0.833
+cls_partition_1g2,power_mw,69.6092
+cls_partition_1g2,setup_slack_ns,0.035859
+cls_partition_1g2,synth_cells,7019
+cls_partition_1g2,timed_endpoints,10258
+cls_partition_1g2,wire_length_um,133313
 stevia_cls,bench_latency_cycles,48
 stevia_cls,bench_lookups_per_kcycle,1000
 stevia_cls,bench_split_lookups_per_kcycle,867
@@ -29,6 +44,21 @@ stevia_cls,setup_slack_ns,0.045953
 stevia_cls,synth_cells,7973
 stevia_cls,timed_endpoints,17114
 stevia_cls,wire_length_um,283745
+stevia_cls_1g2,bench_latency_cycles,48
+stevia_cls_1g2,bench_lookups_per_kcycle,1000
+stevia_cls_1g2,bench_split_lookups_per_kcycle,867
+stevia_cls_1g2,cell_area_um2,2223.73
+stevia_cls_1g2,core_area_um2,239642
+stevia_cls_1g2,die_area_um2,244152
+stevia_cls_1g2,excepted_endpoints,0
+stevia_cls_1g2,exceptions,2
+stevia_cls_1g2,hold_slack_ns,0.006664
+stevia_cls_1g2,period_ns,0.833
+stevia_cls_1g2,power_mw,562.317
+stevia_cls_1g2,setup_slack_ns,0.04172
+stevia_cls_1g2,synth_cells,8090
+stevia_cls_1g2,timed_endpoints,17114
+stevia_cls_1g2,wire_length_um,281204
 stevia_cls_eco,bench_latency_cycles,48
 stevia_cls_eco,bench_lookups_per_kcycle,1000
 stevia_cls_eco,bench_split_lookups_per_kcycle,867

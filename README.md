@@ -15,27 +15,29 @@ eight macros each, under the top `stevia_cls`.
 **Release 2.0 (in progress): the 1.2 GHz speed grade, levels `cls_partition_1g2` and `stevia_cls_1g2`.** Release
 1.1's function, ports, outline and pins, laid out again from RTL at 833 ps with no RTL change (`make signoff` now builds
 and signs off the grade). `make THREADS=8 SIGNOFF_JOBS=10 signoff SIGNOFF_ARGS=--record` on a clean checkout of commit
-06696a8 (from 09:35 on 2026-12-25) built both levels in 8 minutes; the partition gave SIGNOFF PASS (28 checks) and
-every own check passed but the listed insertion delay. The top's sign-off was still running when these files were
-written. The release bars (`--release`) are the next step. Figures and runs are in record r12
+06696a8 (09:35 to 11:23 on 2026-12-25) built both levels in 8 minutes. The partition gave SIGNOFF PASS (28
+checks), and every own check passed but the listed insertion delay. The top passed 28 sign-off checks, all but `ir`:
+its static drop on VDD is 1.54%, over the top's 1.5% share (VSS 1.32%), so the top is not signed off yet. The
+first pass had read 1.48% with M9 straps every 10 um, and the denser straps (every 8 um) took VSS down but VDD up.
+`check-withdrawn` passed last. The release bars (`--release`) follow once the top's grid passes. Figures and runs are in record r12
 (`runs/r12_speed_grade.rst`).
 
 ![routed top of the speed grade](doc/images/stevia_cls_1g2_routed.png)
 
 | target | limit | partition, 2.0 | top, 2.0 | release 1.1 (partition, top) |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 28 checks | running at this commit | PASS, PASS |
-| setup at SS, 5% OCV, 28 ps | at least 0 | +35.9 ps by sign-off, +27.7 by the flow | +24.0 ps by the flow | +30.1, +25.8 ps at 943 ps |
-| hold at FF | at least 0 | +10.1 ps | +7.1 ps by the flow | +8.5, +7.3 ps |
+| sign-off | SIGNOFF PASS | PASS, 28 checks | FAIL: `ir` only (VDD 1.54%) | PASS, PASS |
+| setup at SS, 5% OCV, 28 ps | at least 0 | +35.9 ps by sign-off, +27.7 by the flow | +41.7 ps by sign-off, +24.0 by the flow | +30.1, +25.8 ps at 943 ps |
+| hold at FF | at least 0 | +10.1 ps | +6.7 ps by sign-off, +7.1 by the flow | +8.5, +7.3 ps |
 | flat timing across both levels | at least 0 | | func SS +29.5 ps, FF hold +7.1 ps; shift met | +5.5 ps, +7.2 ps |
-| static IR drop | 1.0% / 1.5% | 0.54% | 1.48% VDD in the first pass (M9 straps every 10 um); the record's with 8 um straps is running | 0.37%, 1.30% |
-| power, workload | | 69.6 mW | 562 mW in the first pass | 61.4, 497.2 mW |
+| static IR drop | 1.0% / 1.5% | 0.54% | 1.54% VDD (fails), 1.32% VSS; first pass 1.48%, 1.43% with M9 straps every 10 um | 0.37%, 1.30% |
+| power, workload | | 69.6 mW | 562.3 mW | 61.4, 497.2 mW |
 | SLVT share | at most 25% | 10.9% | 13.6% | |
 | cells after synthesis | 14,000 / 16,000 | 7,019 | 8,090 | 7,004, 8,029 |
 | die area | 13,401 / 244,200 um2 | 13,400 um2 | 244,152 um2 | the same |
 | lookups | 48 cycles; 1,000 and 750 a kcycle | 48, 1,000, 867 | 48, 1,000, 867; no report moved against release 1.1 | the same |
-| coverage, mutants | 90%; 85% and 70% | 100%, 100%; 29/30, 20/20 | 98.9%, 96.9%; 28/30, 20/20 (first pass) | |
-| insertion delay at SS, FF | 300 ps at SS (plan) | 181.4 ps at SS | 307.3 ps, 210.9 ps by the flow: listed | 311.6 ps by sign-off |
+| coverage, mutants | 90%; 85% and 70% | 100%, 100%; 29/30, 20/20 | 98.9%, 96.9%; 28/30, 20/20 | |
+| insertion delay at SS, FF | 300 ps at SS (plan) | 181.4 ps at SS | 317.9 ps, 220.3 ps by sign-off (307.3, 210.9 by the flow): listed | 311.6 ps by sign-off |
 
 **Release 1.1 (commit 1208a79): the occupancy query (opcode 4), as an ECO on release 1.0's routed top. Both levels give SIGNOFF PASS from one `make signoff` of a clean checkout, and both passed the release bars on that build.**
 `make signoff SIGNOFF_ARGS=--record` built every level from RTL to GDS, release 1.0's top and the ECO's own stage
@@ -109,7 +111,8 @@ check; constraints by mode; the clock entry at the notch and the scripted trunk;
 
 Open:
 
-- Release 2.0: the top's recorded sign-off, then the release bars at both levels and `check-withdrawn` after them.
+- Release 2.0: the top's static drop on VDD (1.54% against 1.5%) with the record run's grid, then the top's
+  recorded sign-off, the release bars at both levels and `check-withdrawn` after them.
   The top's insertion delay misses the plan's 300 ps (307.3 ps at SS by the flow) and is listed in
   `signoff/pending`. The plan's entry into each partition from a top flop beside its `scan_in` pin could not be
   kept, since sign-off compares the partitions' scan inputs with the synthesized netlist and takes only top ports as
