@@ -161,8 +161,8 @@ COMPARE_PINS_OPTIONS := --supply-layers
 handoff-pin-reference: $(HANDOFF)/$(TOP_MODULE)/views.done
 	@test "$(TOP_RELEASE)" = 1.1 || { echo "handoff-pin-reference: writes release 1.1's pins, with TOP_RELEASE=1.1"; exit 1; }
 	@mkdir -p $(dir $(HANDOFF_PIN_REFERENCE))
-	{ echo "# Written by make handoff-pin-reference from release 1.1's hand-off abstract, without its obstructions"; \
-	  awk '/^  OBS$$/ { skip = 1 } !skip { print } skip && /^  END$$/ { skip = 0 }' $(HANDOFF)/$(TOP_MODULE)/$(TOP_MODULE).lef; } \
+	{ echo "# Written by make handoff-pin-reference from release 1.1's hand-off abstract, without its obstructions and comments"; \
+	  awk '/^#/ { next } /^  OBS$$/ { skip = 1 } !skip { print } skip && /^  END$$/ { skip = 0 }' $(HANDOFF)/$(TOP_MODULE)/$(TOP_MODULE).lef; } \
 	    > $(HANDOFF_PIN_REFERENCE)
 HANDOFF_PIN_CASES := $(HANDOFF)/pin_cases
 COMPARE_PINS = python3 scripts/compare_pins.py --macro $(TOP_MODULE)

@@ -1,5 +1,4 @@
-# Written by make handoff-pin-reference from release 1.1's hand-off abstract, without its obstructions
-# generated-by: laypnr 0.25.0 source=a6fef608b6be
+# Written by make handoff-pin-reference from release 1.1's hand-off abstract, without its obstructions and comments
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
