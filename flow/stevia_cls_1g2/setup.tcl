@@ -43,7 +43,11 @@ set port_group 16
 # more metal on M9. A bump's 16 um pad still covers two M9 straps of its
 # supply, since the 20 um between a VDD and a VSS bump is two and a half
 # pitches. M7 straps of 0.64 um, its widest, come in pairs of the two
-# supplies, 22 pairs to a column of partitions (5.32 um).
+# supplies, 22 pairs to a column of partitions (5.32 um). Sign-off's drop
+# analysis draws a partition's current on its centre line, and with the pair
+# 0.72 um apart 3 mV of VDD's 10.8 mV fell in the 0.6 um of 0.29 um M6 pin
+# between that line and the nearest strap's vias. The pair now stands 80 nm
+# apart, just over the 72 nm that the technology LEF asks of wide M7.
 set bump_pitch 40.0
 set bump_pad 16.0
 set strap_width 2.0
@@ -51,7 +55,7 @@ set strap_gap 1.0
 set m9_pitch 8.0
 set upper_strap_width 0.64
 set m7_pairs_per_column 22
-set m7_pair_gap 0.72
+set m7_pair_gap 0.08
 
 # The kit gives M8 and M9 no resistance, which stops the grid analysis. These
 # are the values of its extraction rules.
