@@ -117,7 +117,9 @@ top-check: $(TOP_FINAL).odb
 
 # The check must refuse a north partition that is not mirrored, a request pin
 # off the west edge, a placed slack below the limit, a chain link cut before
-# u_partition_3 and scan chain 3 cut at that partition, each for its reason.
+# u_partition_3, scan chain 3 cut at that partition, res_valid's pin moved
+# 80 um west of its register and req_valid cut from its input buffer, each
+# for its reason.
 top-test-checks: $(B)/$(TOP)/3_clock.odb
 	@mkdir -p $(TOP_CASES)
 	sed 's/^\(    - u_partition_0 cls_partition + [A-Z]* ( [0-9]* [0-9]* )\) FS ;/\1 N ;/' $(B)/$(TOP)/2_place.def > $(TOP_CASES)/unmirrored.def
@@ -135,7 +137,14 @@ top-test-checks: $(B)/$(TOP)/3_clock.odb
 	sed 's/ ( u_partition_3 scan_in\[0\] )//' $(B)/$(TOP)/2_place.def > $(TOP_CASES)/scan_cut.def
 	! TOP_DEF=$(TOP_CASES)/scan_cut.def TOP_WNS_REPORT=$(B)/$(TOP)/reports/place_wns.rpt $(TOP_CHECK) > $(TOP_CASES)/scan_cut.log 2>&1
 	grep -q "chain 3 goes on to 0 scan inputs after" $(TOP_CASES)/scan_cut.log
-	@echo "top-test-checks: the top's check refused all five bad inputs"
+	awk '/^    - res_valid \+ NET/ { moving = 1 } moving && /FIXED/ { $$4 = $$4 - 80000; moving = 0 } { print }' \
+	    $(B)/$(TOP)/2_place.def > $(TOP_CASES)/result_pin_far.def
+	! TOP_DEF=$(TOP_CASES)/result_pin_far.def TOP_WNS_REPORT=$(B)/$(TOP)/reports/place_wns.rpt $(TOP_CHECK) > $(TOP_CASES)/result_pin_far.log 2>&1
+	grep -q "res_valid is registered [0-9.]* um from its pin" $(TOP_CASES)/result_pin_far.log
+	sed 's/^\(    - req_valid ( PIN req_valid )\) ( [^ ]* A )/\1/' $(B)/$(TOP)/2_place.def > $(TOP_CASES)/request_cut.def
+	! TOP_DEF=$(TOP_CASES)/request_cut.def TOP_WNS_REPORT=$(B)/$(TOP)/reports/place_wns.rpt $(TOP_CHECK) > $(TOP_CASES)/request_cut.log 2>&1
+	grep -q "req_valid reaches no register" $(TOP_CASES)/request_cut.log
+	@echo "top-test-checks: the top's check refused all seven bad inputs"
 	FLOW_LEVEL=$(TOP) FLOW_OUT=$(B)/$(TOP) TOP_PLANTED_DB=$(TOP_CASES)/skewed.odb $(PNR) scripts/top_plant_skew.tcl > $(TOP_CASES)/planted.log 2>&1
 	! FLOW_STAGE=3_clock TOP_CLOCK_DB=$(TOP_CASES)/skewed.odb $(TOP_CLOCK_REPORT) > $(TOP_CASES)/skewed.log 2>&1
 	grep -q "request .* ps from the mean" $(TOP_CASES)/skewed.log

@@ -1,14 +1,24 @@
 # Port registers: the flops that a port's net reaches through at most six
-# buffers or gates, forward from an input and backward from an output
+# gates, forward from an input and backward from an output. Buffers are
+# followed without counting, since hold repair puts up to six of them
+# between an input pin and its register once the register sits beside it.
+
+proc is_plain_buffer {master} {
+    return [expr {[string match BUF* [$master getName]] || [string match HB* [$master getName]]}]
+}
 
 proc port_registers {bterm} {
     set registers {}
     set nets [list [$bterm getNet]]
     set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+    set seen [dict create]
     for {set depth 0} {$depth <= 6 && [llength $nets]} {incr depth} {
         set next {}
-        foreach net $nets {
-            if {$net eq "NULL"} continue
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            if {$net eq "NULL" || [dict exists $seen $net]} continue
+            dict set seen $net 1
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
                 set master [$inst getMaster]
@@ -18,8 +28,11 @@ proc port_registers {bterm} {
                     if {$output || [[$iterm getMTerm] getName] eq "D"} { lappend registers $inst }
                     continue
                 }
+                set buffer [is_plain_buffer $master]
                 foreach other [$inst getITerms] {
-                    if {$output ? [$other isInputSignal] : [$other isOutputSignal]} { lappend next [$other getNet] }
+                    if {$output ? [$other isInputSignal] : [$other isOutputSignal]} {
+                        if {$buffer} { lappend nets [$other getNet] } else { lappend next [$other getNet] }
+                    }
                 }
             }
         }

@@ -29,8 +29,12 @@ set macro_halo 2.16
 set west_pin_layer M4
 set notch_pin_layer M5
 set pin_pitch 0.96
+# Port registers are held in regions of port_group neighbouring pins, the
+# pins' span and half a strip either side by a strip deep. With 16 pins a
+# register could lie 31.6 um from its pin, past the top check's 30 um, and
+# res_valid's did; with 12 a corner of the region lies about 28 um away.
 set port_strip 10.0
-set port_group 16
+set port_group 12
 
 # power grid
 # The bumps sit on a 40 um grid for each supply, VSS half a pitch off VDD in
