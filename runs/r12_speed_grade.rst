@@ -273,8 +273,8 @@ failed only ``handoff-pins``, which read release 1.1's hand-off abstract
 from the build folder and now reads a committed copy
 (``tests/reference/stevia_cls_1.1_pins.lef``, commit 864f376).
 
-The record run
---------------
+The first record run
+--------------------
 
 ``make THREADS=8 SIGNOFF_JOBS=10 signoff SIGNOFF_ARGS=--record`` in a fresh
 clone of commit 06696a8 beside the project, with ``build/`` linked to an
@@ -330,10 +330,8 @@ the partition at the east end of the south row. So the denser M9 straps
 did not cure the drop, which lies between M9 and the partitions' supply
 nodes (record r06 found it in the M7 straps and the partitions' own M6
 straps), and they moved VDD's straps against the M7 pairs and the east
-edge. The cause is not found yet; the next step reads the voltage of each
-layer around ``u_partition_7`` before another grid is tried, judged by
-``--only power,ir``. The top is not signed off until then, and its rows in
-``runs/signoff.csv`` come from this failing run.
+edge. The top is not signed off on this run, and its rows in
+``runs/signoff.csv`` came from it until the record run below.
 
 The run ended at 11:23 with ``check-withdrawn`` passed last::
 
@@ -345,3 +343,127 @@ The run ended at 11:23 with ``check-withdrawn`` passed last::
 Sign-off's clock arrival is 317.9 ps at SS and 220.3 ps at FF, port skew
 7.7 ps; coverage 98.9% of lines and 96.9% of branches, mutants 28 of 30
 and 20 of 20. ``runs/signoff.csv`` holds both levels' rows from this run.
+
+The drop at the partitions' centre lines
+----------------------------------------
+
+Sign-off's ``ir`` check writes the current it draws at every node. It
+models a hardened partition by its supply pins: each partition's current
+(99.4 mA at 833 ps) enters at the middle node, on the partition's centre
+line, of each of its 23 M6 pin stripes, 0.288 um wide, and it takes
+0.38 ohm a square on M6 and 0.401 on M7 to M9. Summed over the wires in
+``u_partition_7``'s window of the failing run, the loss is 0.50 mW in the
+M6 pins, 0.42 mW in M8, 0.07 mW in M7 and 0.05 mW in M9, so the thin M6
+pins and M8 carry nearly all of it, and M8 is at its densest already
+(straps of 1 um or more stand 1.0 um apart, the technology LEF's spacing
+for them).
+
+The drop grows from west to east because the partitions' centre lines fall
+ever farther from a VDD bump column (x = 22 + 40i um): ``u_partition_7``'s
+centre line (x = 642.06 um) lies halfway between the columns at 622 and
+662 um, while a VSS column (42 + 40i) stands on it. In each M6 stripe the
+current walks along the pin from the centre line to the nearest VDD M7
+strap's vias. With the M7 straps of each VDD/VSS pair 0.72 um apart, that
+was 0.6 um of 0.29 um M6, and about 3 mV of VDD's 10.8 mV fell there.
+
+The grade's pairs now stand 80 nm apart (commit c8c7e03), just over the
+72 nm that the technology LEF asks between wide M7 shapes, so both straps
+of a pair lie 0.32 um nearer the pair's middle and a partition's centre
+line. Nothing else in the grid moved, and the feed points are the same.
+``signoff run signoff/stevia_cls_1g2.toml --only power,ir`` on a
+development build of that commit read 1.22% (8.56 mV) on VDD; the machine
+stopped before its VSS result was read, so the record run below is the
+first whole reading of the change. The ECO stage of that build met setup
+by +63.3 ps at SS and hold by +5.1 ps at FF.
+
+Port registers at the result pins
+---------------------------------
+
+The first record run of commit c8c7e03 (12:53 on 2026-12-25) stopped at
+its top check::
+
+    CHECK FAILED: res_valid is registered 31.6 um from its pin
+
+The floorplan holds port registers in one region for each group of
+neighbouring pins, as wide as the group's pins and half a strip either side
+and a 10 um strip deep. With 16 pins a group's far corner lies 31.6 um from
+its first pin, past the top check's 30 um, and the placement of the new
+grid put ``res_valid``'s register there. Groups are now 12 pins (commit
+79c2c0b), whose far corner lies about 28 um away, and the port registers
+then lie at most 17.8 um from their pins. The nearer request registers
+took up to six hold buffers on their inputs at FF, which the check's
+search for a port register (at most six gates deep) had counted as gates;
+it now follows buffers without counting them. ``top-test-checks`` gained
+two refused inputs: ``res_valid``'s pin moved 80 um west ("res_valid is
+registered 88.1 um from its pin") and ``req_valid`` cut from its input
+buffer ("req_valid reaches no register"). That run was stopped at 13:04,
+after its partition had passed (SIGNOFF PASS, 28 checks).
+
+A development build of commit 79c2c0b::
+
+    7_eco: 0 router violations, 0 wiring faults
+    7_eco: setup 7.2 ps (TNS 0.0) at SS, hold 5.8 ps at FF and 31.6 at SS
+    7_eco: registers at 313.7 ps (SS), 8 macros at 166.2 to 210.6 ps, mean offset -119.7 ps
+    7_eco shift: setup slack 6122.9 ps at SS, hold slack 5.8 ps at FF and 31.6 at SS
+
+The worst setup path runs inside the update engine, from
+``u_config_queue.read_pointer[2]`` to ``u_update_engine.result_loc[2]``,
+through 19 cells with its launch clock 46 ps later than its capture
+clock; it is met, and no new attempt was made on it.
+
+
+The record run
+--------------
+
+``make THREADS=8 SIGNOFF_JOBS=10 signoff SIGNOFF_ARGS=--record`` in a fresh
+clone of commit 79c2c0b beside the project, with ``build/`` linked to an
+empty folder, from 13:13 to 14:25 on 2026-12-25. The build took 5 minutes,
+and its partition and top equal the development build's (``6_final.def``
+MD5 556f531b..., ``7_eco.def`` c63a4028...); the routed picture in
+``doc/images`` is of that ``7_eco.def``. Sign-off of the partition ran
+from 13:19 to 13:24 and the top's from 13:24 to 14:25, beside the own
+checks and a local CI run (20 steps passed, 13:27 to 13:42)::
+
+    SIGNOFF PASS cls_partition_1g2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS stevia_cls_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    signoff: 18 passed, 1 failed and listed in signoff/pending, 0 failed; logs in build/checks_2.0/logs_record
+
+The partition's layout and figures are the first record run's. From the
+top's report::
+
+    PASS  slack        36 of 36 items passed
+            setup/func/SS: 0.021755 ns, u_config_queue.read_pointer[2]$_DFFE_PP_/QN to u_update_engine.result_loc[8]$_DFFE_PP_/D
+    PASS  ir           2 of 2 items passed, 3088 s
+            drop/VDD: 1.2236 % (at most 1.5), 8.56 mV at u_partition_7 (642.06, 63.537)
+            drop/VSS: 1.1146 % (at most 1.5), 7.8 mV at u_partition_1 (173.772, 63.153)
+    PASS  clocks       10 of 10 items passed
+            port_skew/func/SS/clk: 0.013585 ns (at most 0.04165); 0 of 187 port registers over
+    PASS  drc          3 of 3 items passed   (490 of the die's 2450 windows)
+    figures: synth_cells=8090 die_area_um2=2.4415e+05 power_mw=562.37 period_ns=0.833
+             setup_slack_ns=0.021755 hold_slack_ns=0.006035 timed_endpoints=17114
+
+The drop fell from 1.54% to 1.22% on VDD and from 1.32% to 1.11% on VSS,
+below the plan's 1.4% as well as the top's 1.5% share. Sign-off's clock
+arrival is 320.9 ps at SS and 219.9 ps at FF, coverage 98.9% of lines and
+96.9% of branches, and mutants 28 of 30 and 20 of 20 (the same two
+survivors as before). The own checks, from their logs::
+
+    top_check: port registers at most 17.8 um from their pins
+    clock_report: 7_eco SS insertion 297.7 to 320.3 ps, mean 313.7 ps over 3438 registers
+    clock_report: 7_eco SS 49 result registers from -12.6 to -10.0 ps of the mean
+    clock_report: 7_eco FF insertion 202.6 to 221.3 ps, mean 213.5 ps over 3438 registers
+    flat: func SS setup 8.9 ps (TNS 0.0), hold 31.5 ps; between registers setup 8.9 ps, hold 31.5 ps
+    flat: func FF setup 189.9 ps (TNS 0.0), hold 5.7 ps; between registers setup 366.8 ps, hold 5.7 ps
+    flat: shift SS setup 6457.0 ps (TNS 0.0), hold 39.1 ps
+    flat: shift FF setup 6570.0 ps (TNS 0.0), hold 14.1 ps
+    scan_shift: all 4 chains passed (partition); all 8 chains passed (top), 256 bits each
+    slvt_share: cls_partition_1g2: 989 SLVT of 9040 standard cells, 10.9%
+    slvt_share: stevia_cls_1g2: 898 SLVT of 13086 standard cells, 6.9%
+    plan-compare: all 12 runs passed on release_1.1 and grade, no lookup result moved
+    check_withdrawn: 776 files read, none names: fakeram_256x128
+
+``rst_n`` to ``res_valid`` meets by +125.2 ps in the flat session at SS.
+The flow's own extraction gives +7.2 ps of setup at SS and +5.8 ps of hold
+at FF on ``7_eco``, against sign-off's +21.8 ps and +6.0 ps. The clock
+report's only miss is the listed insertion delay, now 313.7 ps against the
+plan's 300 ps. ``runs/signoff.csv`` holds both levels' rows from this run.

@@ -47,18 +47,18 @@ stevia_cls,wire_length_um,283745
 stevia_cls_1g2,bench_latency_cycles,48
 stevia_cls_1g2,bench_lookups_per_kcycle,1000
 stevia_cls_1g2,bench_split_lookups_per_kcycle,867
-stevia_cls_1g2,cell_area_um2,2223.73
+stevia_cls_1g2,cell_area_um2,2195.66
 stevia_cls_1g2,core_area_um2,239642
 stevia_cls_1g2,die_area_um2,244152
 stevia_cls_1g2,excepted_endpoints,0
 stevia_cls_1g2,exceptions,2
-stevia_cls_1g2,hold_slack_ns,0.006664
+stevia_cls_1g2,hold_slack_ns,0.006035
 stevia_cls_1g2,period_ns,0.833
-stevia_cls_1g2,power_mw,562.317
-stevia_cls_1g2,setup_slack_ns,0.04172
+stevia_cls_1g2,power_mw,562.37
+stevia_cls_1g2,setup_slack_ns,0.021755
 stevia_cls_1g2,synth_cells,8090
 stevia_cls_1g2,timed_endpoints,17114
-stevia_cls_1g2,wire_length_um,281204
+stevia_cls_1g2,wire_length_um,285710
 stevia_cls_eco,bench_latency_cycles,48
 stevia_cls_eco,bench_lookups_per_kcycle,1000
 stevia_cls_eco,bench_split_lookups_per_kcycle,867
