@@ -467,3 +467,36 @@ The flow's own extraction gives +7.2 ps of setup at SS and +5.8 ps of hold
 at FF on ``7_eco``, against sign-off's +21.8 ps and +6.0 ps. The clock
 report's only miss is the listed insertion delay, now 313.7 ps against the
 plan's 300 ps. ``runs/signoff.csv`` holds both levels' rows from this run.
+
+The release runs
+----------------
+
+On the record run's build, in the same clone of commit 79c2c0b, the top's
+``signoff run signoff/stevia_cls_1g2.toml -j 10 --release`` ran alone on
+the machine from 14:35 to 15:43::
+
+    PASS  ir           2 of 2 items passed, 3747 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS stevia_cls_1g2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal the record run's (the ``record`` check compares all 17
+with ``runs/signoff.csv``): the same drop, clock arrivals, coverage and
+mutants. It did not open this session, which had built and signed off
+the record run before it, but it ran with nothing else on the machine.
+
+Then the partition's ``signoff run signoff/cls_partition_1g2.toml -j 10
+--release`` from 15:58 to 16:05::
+
+    SIGNOFF PASS cls_partition_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and ``make THREADS=8 check-withdrawn`` at 16:08, which rebuilt nothing::
+
+    check-withdrawn: refused 9 bad files, a missing file and an empty folder
+    check_withdrawn: 776 files read, none names: fakeram_256x128
+
+Release 2.0 thus passes the release bars at both levels. What stays open:
+the top's insertion delay (313.7 ps at SS by the flow, 320.9 ps by
+sign-off, against the plan's 300 ps), listed; the plan's scan entry into
+each partition from a top flop, listed as a ``tool:`` row; and a top setup
+margin of +7.2 ps by the flow's extraction, met but a third of the first
+record run's.

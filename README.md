@@ -12,32 +12,36 @@ eight macros each, under the top `stevia_cls`.
 
 ![routed top](doc/images/stevia_cls_routed.png)
 
-**Release 2.0 (in progress): the 1.2 GHz speed grade, levels `cls_partition_1g2` and `stevia_cls_1g2`.** Release
-1.1's function, ports, outline and pins, laid out again from RTL at 833 ps with no RTL change (`make signoff` now builds
+**Release 2.0 (commit 79c2c0b): the 1.2 GHz speed grade, levels `cls_partition_1g2` and `stevia_cls_1g2`. Both levels give
+SIGNOFF PASS from one `make signoff` of a clean checkout, and both passed the release bars on that build.** Release
+1.1's function, ports, outline and pins, laid out again from RTL at 833 ps with no RTL change (`make signoff` builds
 and signs off the grade). `make THREADS=8 SIGNOFF_JOBS=10 signoff SIGNOFF_ARGS=--record` on a clean checkout of commit
-06696a8 (09:35 to 11:23 on 2026-12-25) built both levels in 8 minutes. The partition gave SIGNOFF PASS (28
-checks), and every own check passed but the listed insertion delay. The top passed 28 sign-off checks, all but `ir`:
-its static drop on VDD is 1.54%, over the top's 1.5% share (VSS 1.32%), so the top is not signed off yet. The
-first pass had read 1.48% with M9 straps every 10 um, and the denser straps (every 8 um) took VSS down but VDD up.
-`check-withdrawn` passed last. The release bars (`--release`) follow once the top's grid passes. Figures and runs are in record r12
-(`runs/r12_speed_grade.rst`).
+79c2c0b (13:13 to 14:25 on 2026-12-25) built both levels in 5 minutes, signed off both (partition 28 checks, top 29),
+and ran every own check: all passed but the listed insertion delay, and `check-withdrawn` passed last. Then, on that build, `signoff run --release`
+passed alone on the machine at the top (14:35 to 15:43, 30 checks, `record` included) and at the partition (15:58 to
+16:05, 29 checks), and `make check-withdrawn` passed after them (776 files, none names `fakeram_256x128`).
+The top's static drop is 1.22% on VDD and 1.11% on VSS, after the M7 straps of each supply pair moved to 80 nm apart
+(the first record run, of commit 06696a8, read 1.54% on VDD). Figures and runs are in record r12
+(`runs/r12_speed_grade.rst`), and `runs/signoff.csv` holds the record run's rows. The commits after 79c2c0b change
+no stage input: they add that file, as the record run wrote it, and bring the documents up to date.
 
 ![routed top of the speed grade](doc/images/stevia_cls_1g2_routed.png)
 
 | target | limit | partition, 2.0 | top, 2.0 | release 1.1 (partition, top) |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 28 checks | FAIL: `ir` only (VDD 1.54%) | PASS, PASS |
-| setup at SS, 5% OCV, 28 ps | at least 0 | +35.9 ps by sign-off, +27.7 by the flow | +41.7 ps by sign-off, +24.0 by the flow | +30.1, +25.8 ps at 943 ps |
-| hold at FF | at least 0 | +10.1 ps | +6.7 ps by sign-off, +7.1 by the flow | +8.5, +7.3 ps |
-| flat timing across both levels | at least 0 | | func SS +29.5 ps, FF hold +7.1 ps; shift met | +5.5 ps, +7.2 ps |
-| static IR drop | 1.0% / 1.5% | 0.54% | 1.54% VDD (fails), 1.32% VSS; first pass 1.48%, 1.43% with M9 straps every 10 um | 0.37%, 1.30% |
-| power, workload | | 69.6 mW | 562.3 mW | 61.4, 497.2 mW |
-| SLVT share | at most 25% | 10.9% | 13.6% | |
+| sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, PASS |
+| release bars | PASS with `--release` | PASS, 29 checks | PASS, 30 checks | PASS, PASS |
+| setup at SS, 5% OCV, 28 ps | at least 0 | +35.9 ps by sign-off, +27.7 by the flow | +21.8 ps by sign-off, +7.2 by the flow | +30.1, +25.8 ps at 943 ps |
+| hold at FF | at least 0 | +10.1 ps | +6.0 ps by sign-off, +5.8 by the flow | +8.5, +7.3 ps |
+| flat timing across both levels | at least 0 | | func SS +8.9 ps, FF hold +5.7 ps; shift met | +5.5 ps, +7.2 ps |
+| static IR drop | 1.0% / 1.5% | 0.54% | 1.22% VDD, 1.11% VSS | 0.37%, 1.30% |
+| power, workload | | 69.6 mW | 562.4 mW | 61.4, 497.2 mW |
+| SLVT share | at most 25% | 10.9% | 6.9% | |
 | cells after synthesis | 14,000 / 16,000 | 7,019 | 8,090 | 7,004, 8,029 |
 | die area | 13,401 / 244,200 um2 | 13,400 um2 | 244,152 um2 | the same |
 | lookups | 48 cycles; 1,000 and 750 a kcycle | 48, 1,000, 867 | 48, 1,000, 867; no report moved against release 1.1 | the same |
 | coverage, mutants | 90%; 85% and 70% | 100%, 100%; 29/30, 20/20 | 98.9%, 96.9%; 28/30, 20/20 | |
-| insertion delay at SS, FF | 300 ps at SS (plan) | 181.4 ps at SS | 317.9 ps, 220.3 ps by sign-off (307.3, 210.9 by the flow): listed | 311.6 ps by sign-off |
+| insertion delay at SS, FF | 300 ps at SS (plan) | 181.4 ps at SS | 320.9 ps, 219.9 ps by sign-off (313.7, 213.5 by the flow): listed | 311.6 ps by sign-off |
 
 **Release 1.1 (commit 1208a79): the occupancy query (opcode 4), as an ECO on release 1.0's routed top. Both levels give SIGNOFF PASS from one `make signoff` of a clean checkout, and both passed the release bars on that build.**
 `make signoff SIGNOFF_ARGS=--record` built every level from RTL to GDS, release 1.0's top and the ECO's own stage
@@ -58,7 +62,7 @@ documents up to date.
 `signoff run --release` passed at both levels on the same build (`cls_partition` 29 checks, `stevia_cls` 30,
 `record` included; records r07 and r08). Its targets are kept as `make signoff-1.0` and `TOP_RELEASE=1.0`.
 
-## Targets and results
+## Targets and results of release 1.1
 
 Figures come from the runs of commit 1208a79 on one build (record r10; the top's release run used commit 7c11499,
 whose stage and sign-off inputs are 1208a79's). Slack, power, cells and area are the
@@ -98,7 +102,9 @@ three attempts are in `runs/r04_top_insertion.rst`, the grid against the partiti
 
 ## Closed and open
 
-Closed: both levels' sign-off from a clean checkout in one `make signoff`, which builds release 1.0's top and the
+Closed: release 2.0, the 1.2 GHz speed grade: both levels' sign-off from a clean checkout in one `make signoff`,
+every own check at 833 ps (all passed but the listed insertion delay), the release bars at both levels on that build and `check-withdrawn`
+after them; release 1.1: both levels' sign-off from a clean checkout in one `make signoff`, which builds release 1.0's top and the
 occupancy ECO on it, and both levels' `--release` runs on that build; the timing profile of release 1.1 for a faster
 speed grade (record r11: 1.15 GHz closes by threshold voltage alone, 1.2 GHz needs a new top implementation); the own checks on the ECO'd layout (top check,
 clock report, flat timing across both levels, scan flush of every chain, four-state run, 256x128 comparison on the
@@ -111,13 +117,13 @@ check; constraints by mode; the clock entry at the notch and the scripted trunk;
 
 Open:
 
-- Release 2.0: the top's static drop on VDD (1.54% against 1.5%) with the record run's grid, then the top's
-  recorded sign-off, the release bars at both levels and `check-withdrawn` after them.
-  The top's insertion delay misses the plan's 300 ps (307.3 ps at SS by the flow) and is listed in
-  `signoff/pending`. The plan's entry into each partition from a top flop beside its `scan_in` pin could not be
-  kept, since sign-off compares the partitions' scan inputs with the synthesized netlist and takes only top ports as
-  inserted scan; `scan_in[k]` keeps the RTL's wire into partition k, and the row `scan_partition_entry` in
-  `signoff/pending` says so (`tool:`).
+- Release 2.0: the top's insertion delay misses the plan's 300 ps (313.7 ps at SS by the flow, 320.9 ps by
+  sign-off) and is listed in `signoff/pending`; no new attempt was made, as the release's scope says. The plan's
+  entry into each partition from a top flop beside its `scan_in` pin could not be kept, since sign-off compares the
+  partitions' scan inputs with the synthesized netlist and takes only top ports as inserted scan (tried again with
+  sign-off 1.6d, same message); `scan_in[k]` keeps the RTL's wire into partition k, and the row
+  `scan_partition_entry` in `signoff/pending` says so (`tool:`). The top's setup margin by the flow's extraction is
+  +7.2 ps at SS, less than the first record run's +24.0 ps.
 - The top's insertion delay, 303.9 ps at SS by the flow and 311.6 ps by sign-off, against 300 ps (487 ps before the
   three recorded attempts). Slack, hold and the port window pass. It stays in `signoff/pending`
   (`runs/r04_top_insertion.rst`).
