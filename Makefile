@@ -13,7 +13,9 @@ B := build
 # The release that make signoff, make handoff and the own checks judge.
 # Release 2.0 is the 1.2 GHz speed grade, its own levels cls_partition_1g2
 # and stevia_cls_1g2 built again from release 1.1's RTL with the grade's
-# patches. Release 1.1 is the occupancy ECO on release 1.0's routed top, and
+# patches. Release 3.0 is the five-slot derivative, its levels
+# cls_partition_5slot and stevia_cls_5slot built from release 1.1's RTL and
+# bench with the derivative's patches. Release 1.1 is the occupancy ECO on release 1.0's routed top, and
 # TOP_RELEASE=1.0 judges release 1.0's top alone; both share the partition
 # cls_partition. Each release keeps its own checks and hand-off folders, and
 # the own checks read its RTL, bench, synthesized top and last stage.
@@ -23,9 +25,13 @@ PART_MODULE := cls_partition
 TOP_MODULE := stevia_cls
 MODULE_cls_partition_1g2 := $(PART_MODULE)
 MODULE_stevia_cls_1g2 := $(TOP_MODULE)
+MODULE_cls_partition_5slot := $(PART_MODULE)
+MODULE_stevia_cls_5slot := $(TOP_MODULE)
 module = $(or $(MODULE_$(1)),$(1))
 ifeq ($(TOP_RELEASE),2.0)
 LEVEL_SUFFIX := _1g2
+else ifeq ($(TOP_RELEASE),3.0)
+LEVEL_SUFFIX := _5slot
 else
 LEVEL_SUFFIX :=
 endif
@@ -58,8 +64,17 @@ CHECK_BENCH = tb/cls_model.sv tb/stevia_tb.sv
 CHECK_SOURCES := $(B)/grade/src/done
 CHECK_TOP_SYNTH = $(B)/$(TOP)/synth.v
 TOP_RELEASE_FOLDERS = $(B)/grade
+else ifeq ($(TOP_RELEASE),3.0)
+TOP_FINAL_STAGE := 7_eco
+TOP_LATE_STAGES := 7_eco
+TOP_SIGNOFF_CONFIG := signoff/stevia_cls_5slot.toml
+CHECK_RTL = $(FIVE_RTL)
+CHECK_BENCH = $(FIVE_BENCH)
+CHECK_SOURCES := $(B)/five_slot/src/done
+CHECK_TOP_SYNTH = $(B)/$(TOP)/synth.v
+TOP_RELEASE_FOLDERS = $(B)/five_slot
 else
-$(error TOP_RELEASE is 1.0, 1.1 or 2.0, not $(TOP_RELEASE))
+$(error TOP_RELEASE is 1.0, 1.1, 2.0 or 3.0, not $(TOP_RELEASE))
 endif
 TOP_SIGNOFF_NAME := $(basename $(notdir $(TOP_SIGNOFF_CONFIG)))
 CHECKS := $(B)/checks_$(TOP_RELEASE)
@@ -244,10 +259,11 @@ WITHDRAWN_FILES = $(strip $(call layout_files,$(PARTITION),$(filter-out 6_final,
     $(TOP_VIEW_FILES) $(TOP_VIEWS)/cls_partition.gds \
     $(foreach block,$(HANDOFF_BLOCKS),$(call handoff_files,$(block))) \
     $(SCAN)/netlists/$(PARTITION).v $(SCAN)/netlists/$(TOP).v $(foreach run,synth layout,$(XCHECK_NETLISTS:%=$(XCHECK)/$(run)/%)) \
-    $(TOP_FLAT)/$(TOP).v $(if $(filter $(GRADE),$(TOP_RELEASE_FOLDERS)),$(GRADE_RTL)))
+    $(TOP_FLAT)/$(TOP).v $(if $(filter $(GRADE),$(TOP_RELEASE_FOLDERS)),$(GRADE_RTL)) \
+    $(if $(filter $(FIVE),$(TOP_RELEASE_FOLDERS)),$(FIVE_RTL) $(FIVE_BENCH)))
 WITHDRAWN_FOLDERS = $(strip $(B)/$(PARTITION) $(B)/$(TOP) $(TOP_VIEWS) $(HANDOFF_BLOCKS:%=$(HANDOFF)/%) $(B)/signoff/$(PARTITION) \
-    $(B)/signoff/$(TOP_SIGNOFF_NAME) $(SCAN) $(XCHECK) $(TOP_CASES) $(TOP_FLAT) $(filter-out $(GRADE),$(TOP_RELEASE_FOLDERS)) \
-    $(if $(filter 2.0,$(TOP_RELEASE)),$(SLVT_CASES) $(HANDOFF_PIN_CASES)))
+    $(B)/signoff/$(TOP_SIGNOFF_NAME) $(SCAN) $(XCHECK) $(TOP_CASES) $(TOP_FLAT) $(filter-out $(GRADE) $(FIVE),$(TOP_RELEASE_FOLDERS)) \
+    $(if $(filter 2.0 3.0,$(TOP_RELEASE)),$(SLVT_CASES)) $(if $(filter 2.0,$(TOP_RELEASE)),$(HANDOFF_PIN_CASES)))
 WITHDRAWN_CASES := $(HANDOFF)/withdrawn_cases
 
 # The check must first refuse each bad case, a missing file and an empty
@@ -305,7 +321,7 @@ test-slvt-checks:
 
 # Each check must refuse its bad input under tests/cases.
 .PHONY: test-checks
-test-checks: $(B)/release/macros.tcl test-handoff-checks $(if $(filter 2.0,$(TOP_RELEASE)),test-slvt-checks)
+test-checks: $(B)/release/macros.tcl test-handoff-checks $(if $(filter 2.0 3.0,$(TOP_RELEASE)),test-slvt-checks)
 	! scripts/check_withdrawn.sh $(B)/release tests/cases/withdrawn_macro
 	! tclsh scripts/check_floorplan.tcl flow/$(PARTITION)/setup.tcl tests/cases/floorplan_bad/placed.def \
 	    tests/cases/floorplan_bad/synth.v > $(B)/release/floorplan_bad.log

@@ -11,14 +11,14 @@ SIGNOFF_CONFIGS = signoff/$(PARTITION).toml $(TOP_SIGNOFF_CONFIG)
 # does not empty the first's.
 SIGNOFF_LOGS = $(CHECKS)/logs$(if $(strip $(SIGNOFF_ARGS)),_$(subst -,,$(firstword $(SIGNOFF_ARGS))))
 
-# A speed grade adds the SLVT share of both levels and its top pins against
-# release 1.1's.
+# The speed grade and the derivative add the SLVT share of both levels, and
+# the speed grade its top pins against release 1.1's.
 OWN_CHECKS := $(strip check-floorplan test-checks test-place-checks test-late-checks top-check top-test-checks \
     top-clock-report top-flat-timing scan-shift scan-test-checks xcheck xcheck-test-checks plan-compare \
-    $(if $(filter 1.1,$(TOP_RELEASE)),eco-test-checks) $(if $(filter 2.0,$(TOP_RELEASE)),slvt-share handoff-pins))
+    $(if $(filter 1.1,$(TOP_RELEASE)),eco-test-checks) $(if $(filter 2.0 3.0,$(TOP_RELEASE)),slvt-share) $(if $(filter 2.0,$(TOP_RELEASE)),handoff-pins))
 LAST_CHECKS := check-withdrawn
 
-.PHONY: signoff signoff-build signoff-partition signoff-top signoff-1.0 signoff-1.1
+.PHONY: signoff signoff-build signoff-partition signoff-top signoff-1.0 signoff-1.1 signoff-5slot
 signoff:
 	@MAKE="$(MAKE) TOP_RELEASE=$(TOP_RELEASE)" TOP_RELEASE=$(TOP_RELEASE) OWN_THREADS=$(OWN_THREADS) SIGNOFF_LOGS=$(SIGNOFF_LOGS) \
 	    SIGNOFF_CONFIGS="$(SIGNOFF_CONFIGS)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" \
@@ -42,3 +42,7 @@ signoff-1.0:
 
 signoff-1.1:
 	$(MAKE) signoff TOP_RELEASE=1.1
+
+# release 3.0, the five-slot derivative, with its own levels and checks
+signoff-5slot:
+	$(MAKE) signoff TOP_RELEASE=3.0
