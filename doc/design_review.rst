@@ -191,3 +191,71 @@ this review.
        beside release 1.1's, and the chip balances from the grade's timing
        views.
      - the grade's clock report and the integration notes
+
+Review of the five-slot derivative
+----------------------------------
+
+The plan for release 3.0, release 1.1's block at five slots, was read the
+same way before its specification. The identifiers below count within this
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - The derivative was first meant for release 1.1's chip slot
+       (698.81 x 349.38 um). At 52% a partition's core needs about
+       16,900 um2, so at 1.3:1 its die is about 116 um wide, and three of
+       them with the west margin need about 350 um west of the inner corner
+       with no channel, against 349.38 um.
+     - high
+     - The derivative has its own, larger L of the same form (about
+       743 x 371 um) with its pins on the same edges. The integration notes
+       give the chip its outline, notch and pin positions, and the die-area
+       goals join the limits at the derivative's RTL freeze.
+     - the top check of outline, channels and pin sides, sign-off's
+       die-area goals after freeze, and the integration notes
+   * - D2
+     - The long top nets grow by about 6% (return path about 580 um,
+       ``rst_n`` to ``res_valid`` about 760 um). Release 1.1's scripts met
+       them by +25.8 ps at the top and +5.5 ps in flat timing, and 6% more
+       repeated wire costs about 50 ps.
+     - medium
+     - The derivative's top starts from release 2.0's scripts at 943 ps:
+       repeaters on M6 and M7 for both nets, the return register east,
+       chains stitched by location, port regions of 12 pins, the ECO stage's
+       scan-enable repair and release 2.0's grid.
+     - flat timing at SS and FF with the reset's paths reported apart, and
+       the top's sign-off slack
+   * - D3
+     - The shorthand "one slot in five" reads as forbidding a writing
+       token, whose four slots are booked together, so a split could never
+       finish.
+     - low
+     - No design change. After a token of cost ``k`` slots the next booking
+       comes at least ``5 * k`` cycles later, which is what the RTL does and
+       gives at least 800 lookups per 1,000 cycles. The interface
+       specification states it so.
+     - the workload's ``split_lookups_per_kcycle`` at five slots
+   * - D4
+     - The 8-bit version's bound counted splits only. A merge with a high
+       threshold could step the version hundreds of times in one packet.
+     - low
+     - A table is merged only when it holds one rule, so a delete steps the
+       version at most 3 times and a five-slot split at most 8. With four
+       credits at most 32 steps are unreported, against 256.
+     - the ``version_r3`` and ``version_wrap`` runs at 8 bits and the
+       ``split_five_wrap`` run, a five-slot split across the wrap
+   * - D5
+     - The derivative has ``clk`` at the inner corner, where the first
+       section of the plan put it on the west edge beside the requests.
+     - low
+     - No change. Release 1.0 moved the clock entry to the inner corner for
+       its insertion delay, and releases 1.1 and 2.0 keep it there.
+     - the top check of pin sides and the integration notes

@@ -425,3 +425,83 @@ three launch slots behind it are booked empty, so the write has the macros to
 itself and no lookup reads the bucket in between. A clear writes in its own
 P2 cycle. A directory token takes effect in P2. Read, directory, clear and
 report tokens cost one launch slot, and insert, delete and move cost four.
+
+Five-slot derivative (release 3.0)
+----------------------------------
+
+Release 3.0 is release 1.1's block with five slots in a bucket instead of
+four. Everything above holds for it, with the changes given here. Ports,
+beats, opcodes, status codes, flags, the result's 48 bits and the cycle
+behaviour stay as they are.
+
+Buckets and capacity
+~~~~~~~~~~~~~~~~~~~~
+
+A bucket holds five 128-bit slots, 640 bits, sorted by priority as before.
+A table holds 256 x 5 = 1,280 rules and the block 10,240. Slot ``s`` sits in
+macros ``2s`` (rule bits 63:0) and ``2s + 1`` (rule bits 127:64), so a
+partition has ten ``fakeram_256x64`` macros and the block 80. Every write is
+the whole bucket, all ten macros in one cycle, and the skip decision drives
+chip enable on all ten.
+
+Handle and chain word
+~~~~~~~~~~~~~~~~~~~~~
+
+The slot number needs three bits, so the location grows to 14 bits and the
+version shrinks to 8, and the handle keeps its 22 bits.
+
+======== ===== ============================================================
+bits     width handle field, release 3.0
+======== ===== ============================================================
+21:14    8     version
+13:11    3     table
+10:3     8     bucket
+2:0      3     slot, 0 to 4; the values 5 to 7 never occur
+======== ===== ============================================================
+
+A configuration report carries the version in bits 21:14 and the rule's
+table, bucket and slot in bits 13:0, laid out as in the handle. For the
+outcomes that carry no location, bits 13:0 are 0. The occupancy report
+keeps its fields in bits 12:0, and bit 13 is 0.
+
+In the partition chain the word's ``version`` field has 8 bits, ``loc`` has
+14 bits (table 13:11, bucket 10:3, slot 2:0) and ``slot`` has 3 bits. The
+other fields keep their widths.
+
+Version
+~~~~~~~
+
+The version is an 8-bit counter, modulo 256, that steps on the same tokens
+as before. A split steps it at most 8 times (the insert, the directory
+token, five moves and the insert again). A delete steps it at most 3 times:
+the delete, and then either a directory token that disables the emptied
+table or, when the table holds one rule, the merge's move and directory
+token. A merge starts only when its table holds exactly one rule, so it
+never moves more than one rule. With the control processor's four credits
+at most 4 x 8 = 32 steps are unreported at any time, an eighth of the 256 at
+which a handle's version repeats.
+
+Split
+~~~~~
+
+A split reads the source bucket's five slots and moves at most five rules,
+one for each source slot, in slot order. When the engine reads a rule's
+bucket in the target, at most four rules have arrived there before it, so
+the fifth, last slot is still empty and every source rule moves. As with
+four slots, the branch in which a rule stays in the source is never taken,
+and the testbench asserts this in every run.
+
+Booking and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+The booking rule is unchanged. After the engine books a token of cost ``k``
+slots, its next booking comes at least ``5 * k`` cycles later, and a writing
+token (insert, delete, move) costs four slots booked together. A split at
+five slots has one move more, so it takes longer, but the share of launch
+slots that it takes is the same: at least 800 of every 1,000 cycles launch
+lookups, against the 750 that the specification asks for.
+
+Occupancy query
+~~~~~~~~~~~~~~~
+
+The count in bits 10:0 runs from 0 to 1,280 and still fits its 11 bits.

@@ -320,3 +320,121 @@ One change followed, in commit 0e290af. The move word's removed-from-source
 flag was written by the partitions and read by nothing, so its chain wires
 and registers were dead logic, and the mutants on it survived every test.
 It was removed from the word, the partitions' ports and the launch.
+
+Five-slot derivative (release 3.0)
+----------------------------------
+
+Release 3.0 serves a larger rule set. It is release 1.1's block with
+``SLOTS`` = 5, the top of the accepted range, at the mission's clock
+(943 ps) and every one of its targets. Each table holds 1,280 rules and the
+block 10,240, on ten ``fakeram_256x64`` per partition and 80 in the block.
+No other macro is used, and nothing else in the kit changes. The levels are
+``cls_partition_5slot`` and ``stevia_cls_5slot``. The modules keep their
+names ``cls_partition`` and ``stevia_cls``, and the hand-off folder names
+the derivative. The interface specification (Five-slot derivative) gives
+the handle, chain word, version and split at five slots, and the rebank
+note gives the macro map.
+
+Sizing and pipeline
+~~~~~~~~~~~~~~~~~~~
+
+The bucket is 640 bits. Slot ``s`` sits in macros ``2s`` and ``2s + 1``, and
+every write is the whole bucket, all ten macros in one cycle. The partition
+pipeline keeps its five stages, so the lookup still leaves 48 cycles after
+its transfer. P2 drives address and chip enable to ten macros, P4 holds five
+comparators, and P5 picks the first match of five. The handle keeps 22 bits
+(version 8, table 3, bucket 8, slot 3), and the result keeps 48.
+
+The first estimate was about 8,500 cells for a partition (release 1.1:
+7,004) and 8,200 for the top's own logic (8,029), with ceilings of 17,000
+and 16,400. The fifth slot adds a read-register slice, a comparator and a
+wider bucket update to each partition, and the wider location and the
+split's fifth move add a little to the top's chain, launch and formatting
+registers.
+
+Throughput and capacity
+~~~~~~~~~~~~~~~~~~~~~~~
+
+One lookup a cycle, 48 cycles each. The booking rule of the interface
+specification (Flow control) stands, so a split takes at most one launch
+slot in five and at least 800 of 1,000 cycles launch lookups, above the 750
+required. The workload run measures ``split_lookups_per_kcycle`` at five
+slots. A ``capacity`` run fills every bucket of the eight tables with five
+rules, finds each of the 10,240 by a lookup with its handle, shows that a
+sixth rule for a full bucket starts a split, and prints ``FIGURE
+rules_stored``.
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+Ten macros do not fit release 1.1's two rows of four inside the 1.3:1
+aspect at 52% starting utilization. Two rows of five need a third 20 um
+channel and give a wide outline of about 154 x 119 um, and six of those
+along the L's long arm make a box of about 970 x 485 um with more than
+200 um of empty band above the north row. The partition therefore keeps the
+column of two slot pairs in a row and stacks three rows: two rows of two
+pairs, as in release 1.1, and a third with the fifth pair and, beside it,
+part of the band logic (hash, skip compare, select and port registers).
+
+The core needs the ten macros (10 x 16.72 x 42.0 um = 7,022 um2) and the
+cells at 52% starting utilization. With about 1,780 um2 of cells the core
+is about 16,900 um2, which with release 1.1's margin of 1.08 um a side gives
+a portrait outline of roughly 116 x 151 um, aspect near 1.3. The slot
+channels may widen to keep the aspect under 1.3. The chip-enable driver
+stays central, at most about 75 um from any macro. Macros keep release
+1.1's orientations (mirrored only, never rotated), their pins stay on M4
+along the long edges facing the slot channels, and routing stays on M1 to
+M6 with the supply pins on M6. The exact outline follows the first
+synthesis and is fixed at RTL freeze.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+Release 1.1's outline cannot hold the portrait partition. Three partitions
+of about 116 um and the west margin need about 350 um west of the inner
+corner with no channel between them, against 349.38 um, and narrower
+partitions break the 1.3:1 aspect at 52%. The derivative therefore has its
+own, larger L of the same form: a 2:1 box with the northeast quarter
+notched. With six columns of 116.4 um and 8 um channels the box is about
+743 x 371 um (about 276,000 um2), with a band of about 53 um above the
+north row and about 32 um between P7 and the notch.
+
+Release 1.1's arrangement carries over: the top region and P1, P3, P5, P6,
+P7 along the south row, P0, P2, P4 in the north row, mirrored, channels
+under 12 um, the chain zigzagging across the middle channel and wrapping
+the inner corner. Requests enter on the west edge, results leave on the
+notch's south-facing edge, and ``clk`` enters at the inner corner, where
+release 1.0 moved it for its insertion delay. Top signals use M1 to M7 and
+the supplies M8 and M9.
+
+The long top nets grow by about 6%: the return path from P7's tail to about
+580 um, and ``rst_n`` to ``res_valid`` to about 760 um. The top's scripts
+therefore start from release 2.0's at 943 ps, with repeaters on M6 and M7
+for the return path and the reset net, the return register east, scan
+chains stitched by location, port registers in regions of 12 pins, the ECO
+stage's own repair of the scan-enable tree, and release 2.0's grid.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+A partition draws about 77 mW (70 mW in its macros), about 110 mA, so the
+block draws about 0.62 W. The budgets are those of release 1.1: 1.0% inside
+a partition and 1.5% at the top, with each ``fakeram_256x64`` at 4 mW. The
+top's grid starts from release 2.0's (M9 straps every 8 um, M7 pairs of the
+two supplies 80 nm apart, a pair on each partition column's centre line),
+which read 1.22% at 99 mA a partition, so about 1.35% is expected at
+110 mA. If the first sign-off reads more than 1.4%, the M8 and M9 grid is
+strengthened before closure. The bump feed points are written again for
+the new outline.
+
+Changes for the chip
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative does not drop into release 1.1's slot. The chip's floorplan
+gives it the larger L (outline and notch above, fixed at RTL freeze), with
+its pins on the same edges as release 1.1's: requests on the west edge,
+results on the notch's south-facing edge and ``clk`` at the inner corner.
+The pin positions follow the new outline and are given in the integration
+notes. The action stage must decode the derivative's handle (version
+21:14, table 13:11, bucket 10:3, slot 2:0), and the control processor's
+version arithmetic is modulo 256.
