@@ -44,14 +44,12 @@
       "+test=reset_window",
       "+test=booking_r1,all_tables",
       "+test=overwrite_r2",
-      "+test=version_r3,version_wrap",
+      "+test=version_r3,version_wrap,split_five_wrap",
       "+test=merge_r4,merge_scan",
       "+test=backpressure_r7",
       "+test=malformed_r7,prefix_lengths,prefix_compare",
       "+test=split_choice,occupancy_reset_e1",
-      "+test=reports,occupancy",
-      "+test=capacity",
-      "+test=split_five_wrap"
+      "+test=reports,occupancy,capacity"
     ]
   },
   "spec": "doc/spec.rst",
