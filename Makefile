@@ -319,16 +319,22 @@ test-slvt-checks:
 	grep -q "cannot read $(SLVT_CASES)/missing.def" $(SLVT_CASES)/missing.log
 	@echo "test-slvt-checks: the SLVT count refused a share over the limit, an unnamed block, a short section and a missing DEF"
 
-# Each check must refuse its bad input under tests/cases.
+# Each check must refuse its bad input under tests/cases. The derivative's
+# partition has a bad floorplan of its own, with ten macros in three rows.
+FLOORPLAN_BAD := tests/cases/floorplan_bad$(if $(filter 3.0,$(TOP_RELEASE)),_5slot)
 .PHONY: test-checks
 test-checks: $(B)/release/macros.tcl test-handoff-checks $(if $(filter 2.0 3.0,$(TOP_RELEASE)),test-slvt-checks)
+	@mkdir -p $(CHECKS)
 	! scripts/check_withdrawn.sh $(B)/release tests/cases/withdrawn_macro
-	! tclsh scripts/check_floorplan.tcl flow/$(PARTITION)/setup.tcl tests/cases/floorplan_bad/placed.def \
-	    tests/cases/floorplan_bad/synth.v > $(B)/release/floorplan_bad.log
-	grep -q "expected MY R0 MY R0" $(B)/release/floorplan_bad.log
-	grep -q "dn_valid is not on the east half" $(B)/release/floorplan_bad.log
-	grep -q "chain 2 stops" $(B)/release/floorplan_bad.log
-	grep -q "SLVT is 100.0% of cells after placement" $(B)/release/floorplan_bad.log
+	! tclsh scripts/check_floorplan.tcl flow/$(PARTITION)/setup.tcl $(FLOORPLAN_BAD)/placed.def \
+	    $(FLOORPLAN_BAD)/synth.v > $(CHECKS)/floorplan_bad.log
+	grep -q "expected MY R0 MY R0" $(CHECKS)/floorplan_bad.log
+	grep -q "dn_valid is not on the east half" $(CHECKS)/floorplan_bad.log
+	grep -q "chain 2 stops" $(CHECKS)/floorplan_bad.log
+	grep -q "SLVT is 100.0% of cells after placement" $(CHECKS)/floorplan_bad.log
+	$(if $(filter 3.0,$(TOP_RELEASE)),grep -q "expected 2 3 0 1 (slots 1 0)" $(CHECKS)/floorplan_bad.log)
+	$(if $(filter 3.0,$(TOP_RELEASE)),grep -q "is not flush with the east core edge" $(CHECKS)/floorplan_bad.log)
+	$(if $(filter 3.0,$(TOP_RELEASE)),grep -q "chip enable driver macro_enable_gate lies 133.1 um" $(CHECKS)/floorplan_bad.log)
 	@echo "test-checks: both checks refused their bad inputs for the expected reasons"
 
 # The placement stage's checks must refuse each planted fault.
@@ -372,6 +378,10 @@ routed-picture: $(B)/$(PARTITION)/$(FINAL_STAGE).odb
 # what CI runs of the layout
 .PHONY: ci-flow
 ci-flow: place check-floorplan check-withdrawn-partition test-checks test-place-checks equiv gds views test-late-checks
+
+# the derivative's partition in CI, through placement
+.PHONY: ci-flow-early
+ci-flow-early: place check-floorplan check-withdrawn-partition test-checks test-place-checks equiv
 
 # CI builds no top layout, so it checks the partition's own build alone.
 .PHONY: check-withdrawn-partition

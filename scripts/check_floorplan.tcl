@@ -36,10 +36,17 @@ set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 set cell_lefs [lmap vt {R L SL} { file join $platform lef asap7sc7p5t_28_${vt}_1x_220121a.lef }]
 foreach lef [concat $cell_lefs $release_lefs] {
     set name ""
+    set pin ""
     foreach line [split [read_text $lef] \n] {
         if {[regexp {^\s*MACRO\s+(\S+)} $line -> name]} continue
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
         if {$name ne "" && [regexp {^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)} $line -> width height]} {
             set size($name) [list $width $height]
+        }
+        # the bucket macro's pin centres, from each pin's first shape
+        if {$name eq $bucket_macro && $pin ne "" && ![info exists pin_centre($pin)] &&
+            [regexp {^\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)} $line -> x0 y0 x1 y1]} {
+            set pin_centre($pin) [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
         }
     }
 }
@@ -132,12 +139,20 @@ foreach entry [concat $cells $macros] {
 }
 pass [format "placed utilization %.1f%% with scan, taps and repair" [expr {100.0 * $placed_area / $core_area}]]
 
-# bucket macros: two rows of four on the south core edge, each slot's pair
-# facing across its channel and the inner macros back to back
+# bucket macros: rows from the south core edge with the slots that the
+# setup's macro_rows gives them (two rows of four where it names none; a dash
+# is a pair's place left free), each slot's pair facing across its channel
+# and neighbouring pairs back to back, full rows flush with both core edges
+# and the others with the edge on their pairs' side
+if {![info exists macro_rows]} { set macro_rows {{0 1} {2 3}} }
+set number_words {zero one two three four five six seven eight nine ten}
+set row_sizes [lmap slots $macro_rows { expr {2 * [llength [lsearch -all -inline -not -exact $slots -]]} }]
+set full_row [expr {2 * [tcl::mathfunc::max {*}[lmap slots $macro_rows { llength $slots }]]}]
 set bucket [lsearch -all -inline -index 1 $macros $bucket_macro]
+set bucket_names [lsort -dictionary [lmap entry $bucket { lindex $entry 0 }]]
 set before $failures
-if {[llength $bucket] != 8} {
-    fail "[llength $bucket] $bucket_macro macros, expected 8"
+if {[llength $bucket] != [tcl::mathop::+ {*}$row_sizes]} {
+    fail "[llength $bucket] $bucket_macro macros, expected [tcl::mathop::+ {*}$row_sizes]"
 } else {
     set rows {}
     foreach entry $bucket { dict lappend rows [format %.3f [lindex $entry 2 1]] $entry }
@@ -145,34 +160,66 @@ if {[llength $bucket] != 8} {
     set macro_height [expr {[lindex $bucket 0 2 3] - [lindex $bucket 0 2 1]}]
     # Rows stand on the M4 track grid, up to one track above the core edge and
     # the row gap apart.
-    set gap [expr {[lindex $row_bottoms 1] - [lindex $row_bottoms 0] - $macro_height}]
-    if {[llength $row_bottoms] != 2 || [lindex $row_bottoms 0] < $core_y0 - 0.001 || [lindex $row_bottoms 0] - $core_y0 > 0.048 ||
-        $gap < $macro_row_gap - 0.001 || $gap > $macro_row_gap + 0.048} {
-        fail "macro rows stand at y = $row_bottoms, expected two rows from the south core edge at $core_y0"
+    set stacked [expr {[llength $row_bottoms] == [llength $macro_rows] && [lindex $row_bottoms 0] >= $core_y0 - 0.001 &&
+                       [lindex $row_bottoms 0] - $core_y0 <= 0.048}]
+    for {set index 1} {$stacked && $index < [llength $row_bottoms]} {incr index} {
+        set gap [expr {[lindex $row_bottoms $index] - [lindex $row_bottoms [expr {$index - 1}]] - $macro_height}]
+        if {$gap < $macro_row_gap - 0.001 || $gap > $macro_row_gap + 0.048} { set stacked 0 }
     }
-    foreach bottom $row_bottoms {
+    if {!$stacked} {
+        fail "macro rows stand at y = $row_bottoms, expected [lindex $number_words [llength $macro_rows]] rows from the south core edge at $core_y0"
+    }
+    foreach bottom $row_bottoms slots $macro_rows count $row_sizes {
+        if {$bottom eq ""} break
         set row [lsort -real -index {2 0} [dict get $rows $bottom]]
-        if {[llength $row] != 4} { fail "row at y = $bottom holds [llength $row] macros"; continue }
+        if {$count eq "" || [llength $row] != $count} { fail "row at y = $bottom holds [llength $row] macros"; continue }
         set orients [lmap entry $row { lindex $entry 3 }]
+        set expected_orients [lrepeat [expr {$count / 2}] MY R0]
         # R0 has the pins on the west edge, MY on the east edge.
-        if {$orients ne {MY R0 MY R0}} {
-            fail "row at y = $bottom has orientations $orients, expected MY R0 MY R0 so that pins face the channels"
+        if {$orients ne [concat {*}$expected_orients]} {
+            fail "row at y = $bottom has orientations $orients, expected [concat {*}$expected_orients] so that pins face the channels"
+        }
+        set found [lmap entry $row { lsearch -exact $bucket_names [lindex $entry 0] }]
+        set expected_macros [concat {*}[lmap slot $slots {
+            if {$slot eq "-"} continue
+            list [expr {2 * $slot}] [expr {2 * $slot + 1}]
+        }]]
+        if {$found ne $expected_macros} {
+            fail "row at y = $bottom holds macros $found in name order, expected $expected_macros (slots $slots)"
         }
         set edges [lmap entry $row { lindex $entry 2 }]
-        set gaps {}
-        for {set index 1} {$index < 4} {incr index} {
-            lappend gaps [expr {[lindex $edges $index 0] - [lindex $edges [expr {$index - 1}] 2]}]
+        set channels {}
+        for {set index 1} {$index < $count} {incr index} {
+            set gap [expr {[lindex $edges $index 0] - [lindex $edges [expr {$index - 1}] 2]}]
+            if {$index % 2} {
+                lappend channels $gap
+            } elseif {abs($gap) > 0.001} {
+                fail [format "inner macros of row at y = %s stand %.3f um apart" $bottom $gap]
+            }
         }
-        lassign $gaps channel_west back channel_east
-        if {abs($channel_west - $slot_channel) > 0.1 || abs($channel_east - $slot_channel) > 0.1} {
-            fail [format "row at y = %s has channels of %.2f and %.2f um, expected %.1f" $bottom $channel_west $channel_east $slot_channel]
+        set wide [lmap gap $channels { if {abs($gap - $slot_channel) <= 0.1} continue; format %.2f $gap }]
+        if {[llength $wide]} {
+            fail [format "row at y = %s has channels of %s um, expected %.1f" $bottom [join [lmap gap $channels { format %.2f $gap }] " and "] $slot_channel]
         }
-        if {abs($back) > 0.001} { fail [format "inner macros of row at y = %s stand %.3f um apart" $bottom $back] }
-        if {abs([lindex $edges 0 0] - $core_x0) > 0.001 || [lindex $edges 3 2] > $core_x1 + 0.001 || $core_x1 - [lindex $edges 3 2] > 0.1} {
-            fail "row at y = $bottom is not flush with the west and east core edges"
+        set west_flush [expr {abs([lindex $edges 0 0] - $core_x0) <= 0.001}]
+        set east_flush [expr {[lindex $edges end 2] <= $core_x1 + 0.001 && $core_x1 - [lindex $edges end 2] <= 0.1}]
+        if {$count == $full_row} {
+            if {!$west_flush || !$east_flush} { fail "row at y = $bottom is not flush with the west and east core edges" }
+        } elseif {[lindex $slots 0] eq "-"} {
+            if {!$east_flush} { fail "row at y = $bottom is not flush with the east core edge" }
+        } elseif {!$west_flush} {
+            fail "row at y = $bottom is not flush with the west core edge"
         }
     }
-    if {$failures == $before} { pass "bucket macros in two rows of four, pins facing their channels" }
+    if {$failures == $before} {
+        set sizes [lmap count $row_sizes { lindex $number_words $count }]
+        if {[llength [lsort -unique $sizes]] == 1} {
+            set layout "[lindex $number_words [llength $sizes]] rows of [lindex $sizes 0]"
+        } else {
+            set layout "rows of [join [lrange $sizes 0 end-1] {, }] and [lindex $sizes end]"
+        }
+        pass "bucket macros in $layout, pins facing their channels"
+    }
 }
 
 # keep-outs: no cell within the halo of a macro
@@ -241,6 +288,7 @@ foreach statement [section $def NETS] {
             dict set drivers $inst,$pin $net
         } else {
             dict lappend loads $net [list $inst $pin]
+            dict set inputs $inst,$pin $net
         }
     }
 }
@@ -308,6 +356,54 @@ if {[llength $lengths] == $scan_chains && [tcl::mathfunc::max {*}$lengths] - [tc
     fail "chain lengths $lengths are not balanced"
 }
 if {$failures == $before} { pass "$scan_chains chains of [join $lengths {, }] flops" }
+
+# chip enable: the cell that decides it, found back through buffers from the
+# bucket macros' ce_in pins, lies within enable_reach of each of those pins
+if {[info exists enable_reach]} {
+    set before $failures
+    set driver_of {}
+    dict for {key net} $drivers { dict set driver_of $net [lindex [split $key ,] 0] }
+    set roots {}
+    foreach entry $bucket {
+        set macro [lindex $entry 0]
+        if {![dict exists $inputs $macro,ce_in]} { fail "$macro has no chip enable net"; continue }
+        set net [dict get $inputs $macro,ce_in]
+        set root ""
+        for {set depth 0} {$depth < 20 && [dict exists $driver_of $net]} {incr depth} {
+            set root [dict get $driver_of $net]
+            if {![regexp {^(BUF|HB)} $master_of($root)] || ![dict exists $inputs $root,A]} break
+            set net [dict get $inputs $root,A]
+        }
+        if {$root eq ""} { fail "the chip enable of $macro has no driver"; continue }
+        dict lappend roots $root $entry
+    }
+    if {[dict size $roots] > 1} { fail "the bucket macros' chip enables come from [dict size $roots] cells: [dict keys $roots]" }
+    array set cell_box {}
+    foreach entry $cells { set cell_box([lindex $entry 0]) [lindex $entry 2] }
+    lassign $pin_centre(ce_in) pin_x pin_y
+    dict for {root driven} $roots {
+        lassign $cell_box($root) x0 y0 x1 y1
+        set centre_x [expr {($x0 + $x1) / 2}]
+        set centre_y [expr {($y0 + $y1) / 2}]
+        set farthest 0.0
+        set farthest_manhattan 0.0
+        foreach entry $driven {
+            lassign [lindex $entry 2] mx0 my0 mx1 my1
+            set x [expr {[lindex $entry 3] in {MY R180} ? $mx1 - $pin_x : $mx0 + $pin_x}]
+            set y [expr {[lindex $entry 3] in {MX R180} ? $my1 - $pin_y : $my0 + $pin_y}]
+            set distance [expr {hypot($x - $centre_x, $y - $centre_y)}]
+            set farthest [expr {max($farthest, $distance)}]
+            set farthest_manhattan [expr {max($farthest_manhattan, abs($x - $centre_x) + abs($y - $centre_y))}]
+            if {$distance > $enable_reach} {
+                fail [format "chip enable driver %s lies %.1f um from the ce_in pin of %s, over %.0f um" $root $distance [lindex $entry 0] $enable_reach]
+            }
+        }
+    }
+    if {$failures == $before} {
+        pass [format "chip enable driver %s at (%.1f, %.1f) within %.1f um of all %d macros' ce_in pins (Manhattan %.1f um)" \
+            $root $centre_x $centre_y $farthest [llength $bucket] $farthest_manhattan]
+    }
+}
 
 # SLVT share
 set slvt 0

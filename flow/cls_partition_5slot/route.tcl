@@ -1,0 +1,5 @@
+# cls_partition routing
+
+# Global routing keeps a quarter of each layer's tracks in reserve, as the
+# platform does, and a third on M2, which the cells' pins crowd.
+set route_adjustments {M2 0.33 M3-M6 0.25}
