@@ -116,14 +116,20 @@ top-check: $(TOP_FINAL).odb
 	@grep -h "^top_check:" $(CHECKS)/top_check.log
 
 # The check must refuse a north partition that is not mirrored, a request pin
-# off the west edge, a placed slack below the limit, a chain link cut before
-# u_partition_3, scan chain 3 cut at that partition, res_valid's pin moved
-# 80 um west of its register and req_valid cut from its input buffer, each
-# for its reason.
+# moved to the north edge, a placed slack below the limit, a chain link cut
+# before u_partition_3, scan chain 3 cut at that partition, res_valid's pin
+# moved 80 um west of its register, req_valid cut from its input buffer, a
+# die whose east edge stands 16 um farther out and clk moved 100 um east of
+# the inner corner, each for its reason. The cases take the die's size from
+# the placed DEF, so they hold for every release's outline.
+TOP_DIE_TOP = awk '/^DIEAREA/ { for (i = 2; i <= NF; i++) if ($$i == ")" && $$(i - 1) > top) top = $$(i - 1); print top; exit }'
+TOP_DIE_EAST = awk '/^DIEAREA/ { for (i = 2; i <= NF; i++) if ($$i == "(" && $$(i + 1) > east) east = $$(i + 1); print east; exit }'
+
 top-test-checks: $(B)/$(TOP)/3_clock.odb
 	@mkdir -p $(TOP_CASES)
 	sed 's/^\(    - u_partition_0 cls_partition + [A-Z]* ( [0-9]* [0-9]* )\) FS ;/\1 N ;/' $(B)/$(TOP)/2_place.def > $(TOP_CASES)/unmirrored.def
-	sed '/^    - req_valid + NET req_valid /,/;$$/ s/( [0-9]* [0-9]* ) N ;/( 200016 349338 ) N ;/' $(B)/$(TOP)/2_place.def > $(TOP_CASES)/pin_moved.def
+	north=$$(( $$($(TOP_DIE_TOP) $(B)/$(TOP)/2_place.def) - 42 )); \
+	sed "/^    - req_valid + NET req_valid /,/;\$$/ s/( [0-9]* [0-9]* ) N ;/( 200016 $$north ) N ;/" $(B)/$(TOP)/2_place.def > $(TOP_CASES)/pin_moved.def
 	echo "worst slack max -60.0" > $(TOP_CASES)/slack.rpt
 	! TOP_DEF=$(TOP_CASES)/unmirrored.def TOP_WNS_REPORT=$(B)/$(TOP)/reports/place_wns.rpt $(TOP_CHECK) > $(TOP_CASES)/unmirrored.log 2>&1
 	grep -q "u_partition_0 is R0 in the north row" $(TOP_CASES)/unmirrored.log
@@ -144,7 +150,16 @@ top-test-checks: $(B)/$(TOP)/3_clock.odb
 	sed 's/^\(    - req_valid ( PIN req_valid )\) ( [^ ]* A )/\1/' $(B)/$(TOP)/2_place.def > $(TOP_CASES)/request_cut.def
 	! TOP_DEF=$(TOP_CASES)/request_cut.def TOP_WNS_REPORT=$(B)/$(TOP)/reports/place_wns.rpt $(TOP_CHECK) > $(TOP_CASES)/request_cut.log 2>&1
 	grep -q "req_valid reaches no register" $(TOP_CASES)/request_cut.log
-	@echo "top-test-checks: the top's check refused all seven bad inputs"
+	east=$$($(TOP_DIE_EAST) $(B)/$(TOP)/2_place.def); \
+	awk -v east=$$east '/^DIEAREA/ { for (i = 2; i <= NF; i++) if ($$i == east) $$i = east + 16000 } { print }' \
+	    $(B)/$(TOP)/2_place.def > $(TOP_CASES)/outline_wide.def
+	! TOP_DEF=$(TOP_CASES)/outline_wide.def TOP_WNS_REPORT=$(B)/$(TOP)/reports/place_wns.rpt $(TOP_CHECK) > $(TOP_CASES)/outline_wide.log 2>&1
+	grep -q "the partitions lie [0-9.]* um from the east edge" $(TOP_CASES)/outline_wide.log
+	awk '/^    - clk \+ NET/ { moving = 1 } moving && /FIXED/ { $$4 = $$4 + 100000; moving = 0 } { print }' \
+	    $(B)/$(TOP)/2_place.def > $(TOP_CASES)/clock_far.def
+	! TOP_DEF=$(TOP_CASES)/clock_far.def TOP_WNS_REPORT=$(B)/$(TOP)/reports/place_wns.rpt $(TOP_CHECK) > $(TOP_CASES)/clock_far.log 2>&1
+	grep -q "clk is [0-9.]* um from the inner corner" $(TOP_CASES)/clock_far.log
+	@echo "top-test-checks: the top's check refused all nine bad inputs"
 	FLOW_LEVEL=$(TOP) FLOW_OUT=$(B)/$(TOP) TOP_PLANTED_DB=$(TOP_CASES)/skewed.odb $(PNR) scripts/top_plant_skew.tcl > $(TOP_CASES)/planted.log 2>&1
 	! FLOW_STAGE=3_clock TOP_CLOCK_DB=$(TOP_CASES)/skewed.odb $(TOP_CLOCK_REPORT) > $(TOP_CASES)/skewed.log 2>&1
 	grep -q "request .* ps from the mean" $(TOP_CASES)/skewed.log

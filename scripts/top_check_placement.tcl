@@ -3,13 +3,14 @@
 source flow/lib/libraries.tcl
 source flow/lib/checks.tcl
 source flow/lib/scan.tcl
-# the top level whose scripts apply: stevia_cls, or a speed grade's
+# the top level whose scripts apply: stevia_cls, or a later release's
 set level_name [expr {[info exists ::env(FLOW_LEVEL)] ? $::env(FLOW_LEVEL) : "stevia_cls"}]
 source flow/$level_name/setup.tcl
 source flow/$level_name/ports.tcl
 
 # limits
 set channel_limit 12.0
+set corner_limit 10.0
 set facing_limit 100.0
 set register_limit 30.0
 set slack_limit -47.0
@@ -41,6 +42,12 @@ foreach point $outline {
     lassign $point x y
     if {$x > [$die xMin] && $x < [$die xMax]} { set notch_x $x }
     if {$y > [$die yMin] && $y < [$die yMax]} { set notch_y $y }
+}
+if {[lsearch -exact $outline [list [$die xMax] [$die yMax]]] >= 0} { check_failed "die keeps its northeast corner, so the notch is elsewhere" }
+set half_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set half_y [expr {([$die yMin] + [$die yMax]) / 2}]
+if {[microns [expr {abs($notch_x - $half_x) + abs($notch_y - $half_y)}]] > 1.0} {
+    check_failed [format "notch corner at %.2f %.2f um, not at the middle of the box" [microns $notch_x] [microns $notch_y]]
 }
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
@@ -84,6 +91,30 @@ foreach inst $partitions {
 }
 puts [format "top_check: L-shaped die %.2f x %.2f um, channels %.3f to %.3f um" [microns [$die dx]] [microns [$die dy]] \
     [tcl::mathfunc::min {*}$channels] [tcl::mathfunc::max {*}$channels]]
+
+# The outline fits its partitions: the rows keep no more than a channel from
+# the west, south and east edges and from the notch's west side.
+proc box_edges {boxes side} { lmap box $boxes { $box $side } }
+set boxes [lmap inst $partitions { $inst getBBox }]
+set north_row [lmap box $boxes { expr {[$box yMax] > $notch_y ? $box : [continue]} }]
+set long_arm [lmap box $boxes { expr {[$box yMax] <= $notch_y && [$box xMin] >= $notch_x ? $box : [continue]} }]
+if {[llength $north_row] && [llength $long_arm]} {
+    set edges [list \
+        "west edge" [expr {[tcl::mathfunc::min {*}[box_edges $boxes xMin]] - [$die xMin]}] \
+        "south edge" [expr {[tcl::mathfunc::min {*}[box_edges $boxes yMin]] - [$die yMin]}] \
+        "east edge" [expr {[$die xMax] - [tcl::mathfunc::max {*}[box_edges $boxes xMax]]}] \
+        "notch's west side" [expr {$notch_x - [tcl::mathfunc::max {*}[box_edges $north_row xMax]]}]]
+    foreach {edge gap} $edges {
+        if {[microns $gap] > $channel_limit} { check_failed [format "the partitions lie %.1f um from the %s" [microns $gap] $edge] }
+    }
+    set north_band [expr {[$die yMax] - [tcl::mathfunc::max {*}[box_edges $north_row yMax]]}]
+    set notch_band [expr {$notch_y - [tcl::mathfunc::max {*}[box_edges $long_arm yMax]]}]
+    puts [format "top_check: notch corner at %.2f %.2f um; partitions %s um from the west, south and east edges and the notch;\
+        bands of %.2f um above the north row and %.2f um below the notch" [microns $notch_x] [microns $notch_y] \
+        [join [lmap {edge gap} $edges { format %.2f [microns $gap] }] ", "] [microns $north_band] [microns $notch_band]]
+} else {
+    check_failed "no partitions in the north row or under the notch"
+}
 
 # The chain's pins face each other: each partition's dn_valid lies close to
 # the next one's up_valid.
@@ -131,16 +162,22 @@ if {$links != [llength $partitions] - 1} { check_failed "$links links between pa
 puts [format "top_check: %d chain links, dn_valid at most %.1f um from the next up_valid" $links [tcl::mathfunc::max {*}$hops]]
 
 # pins on their edges
+# The clock enters at the inner corner, which lies over the middle channel.
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     set box [[lindex [$bterm getBPins] 0] getBBox]
-    if {[string match res_* $name] || $name eq "clk"} {
+    if {[string match res_* $name] || [string match scan_out* $name] || $name eq "clk"} {
         set notch_gap [expr {$notch_y - [$box yMax]}]
         if {$notch_gap < 0 || $notch_gap > 2 * [[[ord::get_db_tech] findLayer M5] getPitch] || [$box xMin] < $notch_x} {
             check_failed "$name is not on the notch's south-facing edge"
         }
     } elseif {[string match req_* $name] || $name in {rst_n scan_en} || [string match scan_in* $name]} {
         if {[$box xMin] != [$die xMin]} { check_failed "$name is not on the west edge" }
+    }
+    if {$name eq "clk"} {
+        set corner_distance [microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $notch_x) + abs(([$box yMin] + [$box yMax]) / 2 - $notch_y)}]]
+        if {$corner_distance > $corner_limit} { check_failed [format "clk is %.1f um from the inner corner" $corner_distance] }
+        puts [format "top_check: clk %.1f um from the inner corner" $corner_distance]
     }
 }
 
