@@ -347,7 +347,8 @@ comparators, and P5 picks the first match of five. The handle keeps 22 bits
 
 The first estimate was about 8,500 cells for a partition (release 1.1:
 7,004) and 8,200 for the top's own logic (8,029), with ceilings of 17,000
-and 16,400. The fifth slot adds a read-register slice, a comparator and a
+and 16,400. The first synthesis counted 8,248 and 8,267 cells at 943 ps,
+within 3% of the estimates, so the estimates stand. The fifth slot adds a read-register slice, a comparator and a
 wider bucket update to each partition, and the wider location and the
 split's fifth move add a little to the top's chain, launch and formatting
 registers.
@@ -384,8 +385,22 @@ channels may widen to keep the aspect under 1.3. The chip-enable driver
 stays central, at most about 75 um from any macro. Macros keep release
 1.1's orientations (mirrored only, never rotated), their pins stay on M4
 along the long edges facing the slot channels, and routing stays on M1 to
-M6 with the supply pins on M6. The exact outline follows the first
-synthesis and is fixed at RTL freeze.
+M6 with the supply pins on M6.
+
+The first synthesis counted 8,248 cells (7,022 um2 of macros and
+1,260 um2 of cells by their LEF sizes), so 52% starting utilization takes a
+core of 15,932 um2. The outline is 113.08 x 145.80 um (aspect 1.29), a core
+of 110.92 x 143.64 um with the 1.08 um margin. The slot channels are
+22.0 um, since release 1.1's 20 um would give an aspect of 1.39. The rows
+stand at y = 1.10, 43.25 and 85.39 um: slots 1 and 0 in the south row,
+slots 2 and 3 in the middle, and slot 4 in the east column of the north
+row, with the band logic west of it. Putting the fifth pair east, beside
+the select logic and the ``dn_*`` registers, keeps each slot next to its
+neighbour in the bucket update. The plan's order, with the fifth pair
+west, left 871 tracks of overflow at the first global route against 354,
+and +1.1 ps of routed setup against +25.5 ps. The chip-enable driver is
+held in a small region at (48.3, 87.5) um, 65.8 um from the farthest
+macro's enable pin.
 
 Top floorplan
 ~~~~~~~~~~~~~
@@ -397,7 +412,11 @@ partitions break the 1.3:1 aspect at 52%. The derivative therefore has its
 own, larger L of the same form: a 2:1 box with the northeast quarter
 notched. With six columns of 116.4 um and 8 um channels the box is about
 743 x 371 um (about 276,000 um2), with a band of about 53 um above the
-north row and about 32 um between P7 and the notch.
+north row and about 32 um between P7 and the notch. Built from the real
+partition of 113.08 um, the box is 722.79 x 361.26 um with the notch's
+corner at (361.37, 180.63) um. The column channels are 7.9 to 8.3 um, the
+middle channel 11.88 um, and the bands 55.6 um above the north row and
+32.7 um between the long arm's partitions and the notch.
 
 Release 1.1's arrangement carries over: the top region and P1, P3, P5, P6,
 P7 along the south row, P0, P2, P4 in the north row, mirrored, channels

@@ -116,9 +116,10 @@ pin-map:
 	python3 scripts/pin_map.py $(call handoff_source,$(TOP_MODULE)).def > $(HANDOFF)/pin_map.rst
 	@cat $(HANDOFF)/pin_map.rst
 
-macro-map:
+macro-map: $(CHECK_SOURCES)
 	@mkdir -p $(HANDOFF)
-	python3 scripts/macro_map.py $(call handoff_source,$(PART_MODULE)).def > $(HANDOFF)/macro_map.rst
+	python3 scripts/macro_map.py $(call handoff_source,$(PART_MODULE)).def --rtl $(filter %/cls_bucket_ram.sv,$(CHECK_RTL)) \
+	    --package $(filter %/cls_pkg.sv,$(CHECK_RTL)) > $(HANDOFF)/macro_map.rst
 	@cat $(HANDOFF)/macro_map.rst
 
 # The hand-off's own checks must refuse their bad inputs: the abstract cut a

@@ -48,10 +48,10 @@ SCAN_DEFINES_$(TOP) := +define+SCAN_TOP
 SCAN_NETLISTS_$(PARTITION) = $(SCAN)/netlists/$(PARTITION).v
 SCAN_NETLISTS_$(TOP) = $(SCAN)/netlists/$(PARTITION).v $(SCAN)/netlists/$(TOP).v
 
-scan_shift = { printf '%s\n' +incdir+$(1) $(4) tests/scan/scan_shift_tb.sv $(SCAN_CELLS) models/fakeram_256x64.v $(2) > $(1)/files.f \
+scan_shift = { printf '%s\n' +incdir+$(1) $(4) $(filter %/cls_pkg.sv,$(CHECK_RTL)) tests/scan/scan_shift_tb.sv $(SCAN_CELLS) models/fakeram_256x64.v $(2) > $(1)/files.f \
     && timeout $(SCAN_TIMEOUT) $(SIM_NETLIST) -f $(1)/files.f --top scan_shift_tb --seed 1 > $(3) 2>&1; }
 
-$(SCAN)/%/shift.log: $(SCAN)/%/chains.tsv tests/scan/scan_shift_tb.sv $(SCAN)/cells/asap7_L.v $(SCAN)/cells/asap7_SL.v
+$(SCAN)/%/shift.log: $(SCAN)/%/chains.tsv tests/scan/scan_shift_tb.sv $(filter %/cls_pkg.sv,$(CHECK_RTL)) $(SCAN)/cells/asap7_L.v $(SCAN)/cells/asap7_SL.v
 	@$(call scan_shift,$(@D),$(SCAN_NETLISTS_$*),$@.new,$(SCAN_DEFINES_$*)) || { grep "^scan_shift\|rror" $@.new | head -n 30; exit 1; }
 	@grep "^scan_shift: " $@.new
 	@grep -q "^scan_shift: all [0-9]* chains passed" $@.new

@@ -34,18 +34,20 @@ module scan_shift_tb;
   logic [2:0] up_kind, up_table, up_dest;
   logic [127:0] up_data;
   logic [15:0] up_tag;
-  logic [8:0] up_version, up_prio;
-  logic [12:0] up_loc;
+  logic [cls_pkg::VERSION_BITS-1:0] up_version;
+  logic [8:0] up_prio;
+  logic [cls_pkg::LOC_BITS-1:0] up_loc;
   logic [7:0] up_bucket;
-  logic [1:0] up_slot;
+  logic [cls_pkg::SLOT_BITS-1:0] up_slot;
   wire dn_valid, dn_hit, dn_flag;
   wire [2:0] dn_kind, dn_table, dn_dest;
   wire [127:0] dn_data;
   wire [15:0] dn_tag;
-  wire [8:0] dn_version, dn_prio;
-  wire [12:0] dn_loc;
+  wire [cls_pkg::VERSION_BITS-1:0] dn_version;
+  wire [8:0] dn_prio;
+  wire [cls_pkg::LOC_BITS-1:0] dn_loc;
   wire [7:0] dn_bucket;
-  wire [1:0] dn_slot;
+  wire [cls_pkg::SLOT_BITS-1:0] dn_slot;
 
   cls_partition dut (.*);
 
