@@ -66,13 +66,13 @@ counted far fewer cells than the plan's estimates. The current RTL
 equivalence checks, and the ceilings locked at RTL freeze are twice the
 corrected sizes.
 
-=========== ======================= ========================= ======== ===============
-level       first synthesis         current synthesis         plan     locked ceiling
-=========== ======================= ========================= ======== ===============
+=========== ======================== ========================= ======== ===============
+level       first synthesis          current synthesis         plan     locked ceiling
+=========== ======================== ========================= ======== ===============
 partition   6,008 cells, 2,168 flops 7,012 cells, 2,165 flops  20,000   14,000
 top, own    7,815 cells, 3,409 flops 7,981 cells, 3,438 flops  16,000   16,000
-block       55,879 cells             64,077 cells              176,000
-=========== ======================= ========================= ======== ===============
+block       55,879 cells              64,077 cells              176,000
+=========== ======================== ========================= ======== ===============
 
 The partition is dominated by its read register, the four comparators and
 the bucket update, and the top by the configuration queue and the launch and
@@ -457,3 +457,16 @@ The pin positions follow the new outline and are given in the integration
 notes. The action stage must decode the derivative's handle (version
 21:14, table 13:11, bucket 10:3, slot 2:0), and the control processor's
 version arithmetic is modulo 256.
+
+RTL freeze of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's first full pass (record r13) built both levels from RTL
+to GDS and gave SIGNOFF PASS at both, with no RTL change asked for. Its RTL
+is frozen as of commit b04d123, whose RTL patch is that of commit cd7e5fb.
+The outlines are fixed at that point: the partition at 113.08 x 145.80 um
+(16,486.5 um2) and the top's L in a 722.79 x 361.26 um box (261,115 um2),
+with the northeast quarter notched from (361.37, 180.63) um. The die-area
+goals of both levels join the limits from these figures. A later change to
+the derivative's RTL needs a reason from a sign-off report, a review or a
+failing test, named in its commit.

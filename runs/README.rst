@@ -30,3 +30,27 @@ with its pin buffer and the chain hold budget split at the pins (commits
 
 Sign-off's own figures of the last whole run are in ``runs/signoff.csv``,
 which ``signoff run --record`` writes.
+
+Layout runs of the five-slot derivative
+=======================================
+
+Rows as above, for ``cls_partition_5slot`` (p) and ``stevia_cls_5slot``
+(t). Overflow is the last that global routing reported before detailed
+routing, in tracks. Area is the flow's design area with the macros or the
+partitions. The record is `r13 <r13_five_slot_first_pass.rst>`_.
+
+=== ================================== ================ =============== ========= ======== === =================
+run stage reached                      setup flow / s-o hold flow / s-o insertion overflow DRC area, util
+=== ================================== ================ =============== ========= ======== === =================
+p01 route, fifth pair west (plan)      +1.1 / --        -- / --         --        871 (1)  0   --
+p02 route, fifth pair east             +25.5 / --       6.0 / --        --        354 (1)  0   8,764 um2, 55%
+p03 first full pass, SIGNOFF PASS      +25.5 / +43.3    6.0 / 6.0       --        354 (1)  0   8,764 um2, 55%
+t01 ECO stage, development build       +83.5 / +96.3    5.3 / 4.0       314.0     --       0   134,517 um2, 52%
+t02 first full pass, SIGNOFF PASS      +83.5 / +96.3    5.3 / 4.0       314.0     298      0   134,517 um2, 52%
+=== ================================== ================ =============== ========= ======== === =================
+
+(1) At the first global route.
+
+p03 and t02 are the run of commit b04d123, 18:53 to 19:54 on 2026-12-25,
+which built the same layouts as p02 and t01. Sign-off's figures of that
+run are in ``runs/signoff.csv``.

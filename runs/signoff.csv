@@ -29,6 +29,22 @@ cls_partition_1g2,setup_slack_ns,0.035859
 cls_partition_1g2,synth_cells,7019
 cls_partition_1g2,timed_endpoints,10258
 cls_partition_1g2,wire_length_um,133313
+cls_partition_5slot,bench_latency_cycles,48
+cls_partition_5slot,bench_lookups_per_kcycle,1000
+cls_partition_5slot,bench_rules_stored,10240
+cls_partition_5slot,bench_split_lookups_per_kcycle,871
+cls_partition_5slot,cell_area_um2,1674.38
+cls_partition_5slot,core_area_um2,15932
+cls_partition_5slot,die_area_um2,16486.5
+cls_partition_5slot,excepted_endpoints,0
+cls_partition_5slot,exceptions,2
+cls_partition_5slot,hold_slack_ns,0.005958
+cls_partition_5slot,period_ns,0.943
+cls_partition_5slot,power_mw,76.2659
+cls_partition_5slot,setup_slack_ns,0.043344
+cls_partition_5slot,synth_cells,8238
+cls_partition_5slot,timed_endpoints,11640
+cls_partition_5slot,wire_length_um,187198
 stevia_cls,bench_latency_cycles,48
 stevia_cls,bench_lookups_per_kcycle,1000
 stevia_cls,bench_split_lookups_per_kcycle,867
@@ -59,6 +75,22 @@ stevia_cls_1g2,setup_slack_ns,0.021755
 stevia_cls_1g2,synth_cells,8090
 stevia_cls_1g2,timed_endpoints,17114
 stevia_cls_1g2,wire_length_um,285710
+stevia_cls_5slot,bench_latency_cycles,48
+stevia_cls_5slot,bench_lookups_per_kcycle,1000
+stevia_cls_5slot,bench_rules_stored,10240
+stevia_cls_5slot,bench_split_lookups_per_kcycle,871
+stevia_cls_5slot,cell_area_um2,2283.84
+stevia_cls_5slot,core_area_um2,256451
+stevia_cls_5slot,die_area_um2,261115
+stevia_cls_5slot,excepted_endpoints,0
+stevia_cls_5slot,exceptions,2
+stevia_cls_5slot,hold_slack_ns,0.004039
+stevia_cls_5slot,period_ns,0.943
+stevia_cls_5slot,power_mw,615.112
+stevia_cls_5slot,setup_slack_ns,0.096272
+stevia_cls_5slot,synth_cells,8259
+stevia_cls_5slot,timed_endpoints,17154
+stevia_cls_5slot,wire_length_um,295074
 stevia_cls_eco,bench_latency_cycles,48
 stevia_cls_eco,bench_lookups_per_kcycle,1000
 stevia_cls_eco,bench_split_lookups_per_kcycle,867

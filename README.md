@@ -10,14 +10,14 @@ flowing. It is built in ASAP7 on the memory release that withdraws
 per slot, in eight hardened `cls_partition` copies under the top
 `stevia_cls`.
 
-![routed top of release 2.0](doc/images/stevia_cls_1g2_routed.png)
+![routed top of release 3.0, first full pass](doc/images/stevia_cls_5slot_routed.png)
 
 | release | what it is | levels | state |
 |---|---|---|---|
 | 1.0 | four slots, 8,192 rules, 1.06 GHz | `cls_partition`, `stevia_cls` | signed off (commit e58ee6b) |
 | 1.1 | release 1.0 with the occupancy query, as an ECO | `cls_partition`, `stevia_cls_eco` | signed off (commit 1208a79) |
 | 2.0 | release 1.1 at 1.2 GHz | `cls_partition_1g2`, `stevia_cls_1g2` | signed off (commit 79c2c0b) |
-| 3.0 | release 1.1 with five slots, 10,240 rules, 1.06 GHz | `cls_partition_5slot`, `stevia_cls_5slot` | **in work, not signed off** |
+| 3.0 | release 1.1 with five slots, 10,240 rules, 1.06 GHz | `cls_partition_5slot`, `stevia_cls_5slot` | **first full pass and RTL freeze (commit b04d123), not signed off** |
 
 The history and figures of releases 1.0 to 2.0 are in
 [doc/releases.md](doc/releases.md) and the run records under `runs/`.
@@ -26,38 +26,63 @@ The history and figures of releases 1.0 to 2.0 are in
 
 Release 3.0 is release 1.1's block with five slots in a bucket: 1,280 rules
 a table and 10,240 in the block, on ten `fakeram_256x64` a partition and 80
-in all, at 943 ps. It has its own portrait partition and its own, larger L
-at the top, with the pins on release 1.1's edges. The specification
-(Five-slot derivative) and the interface specification give the design.
-**It is not signed off.** Its specification, sources and build wiring have
-landed; the RTL, bench, layout and sign-off runs follow.
+in all, at 943 ps. Its partition is a portrait 113.08 x 145.80 um with three
+macro rows, and its top a larger L of the same form, a 722.79 x 361.26 um
+box with the northeast quarter notched, pins on release 1.1's edges. The
+specification (Five-slot derivative) and the interface specification give
+the design, and record r13 (`runs/r13_five_slot_first_pass.rst`) its runs.
 
-| target | limit | partition | top | from |
-|---|---|---|---|---|
-| cells after synthesis | 17,000 / 16,400 | not yet run | not yet run | |
-| lookups | 48 cycles; 1,000 and 750 a kcycle | not yet run | not yet run | |
-| capacity | 10,240 rules stored and found | | not yet run | |
-| placed setup at SS | within 5% of 943 ps | not yet run | not yet run | |
-| sign-off | SIGNOFF PASS | not yet run | not yet run | |
+**It is not signed off.** Its first full pass, `make THREADS=8
+SIGNOFF_JOBS=10 signoff-5slot SIGNOFF_ARGS=--record` on a clean checkout of
+commit b04d123 (18:53 to 19:54 on 2026-12-25), built both levels to GDS and
+gave SIGNOFF PASS at both. Of the own checks, the insertion delay failed and
+is listed, and the scan shift failed on its testbench's four-slot port
+widths, taking `scan-test-checks` and `check-withdrawn` with it. After the
+testbench fix (commit 056945a) the three passed on the same build. The RTL
+is frozen as of commit b04d123. One whole run with every own check passing
+and the release bars are the next job. The figures below are that run's,
+and `runs/signoff.csv` holds its rows.
+
+| target | limit | partition | top |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 27 checks | PASS, 29 checks |
+| cells after synthesis | 17,000 / 16,400 | 8,248 | 8,267 own |
+| placed setup at SS | within 5% of 943 ps (-47 ps) | +51.8 ps | +50.3 ps |
+| setup at SS, sign-off (flow) | at least 0 | +43.3 ps (+25.5) | +96.3 ps (+83.5) |
+| hold at FF, sign-off (flow) | at least 0 | +6.0 ps (+6.0) | +4.0 ps (+5.3) |
+| flat timing across both levels | at least 0 | | func SS +84.0 ps, FF hold +5.2 ps; shift met; `rst_n` to `res_valid` +188.9 ps |
+| static IR drop | 1.0% / 1.5% | 0.40% | 0.98% VDD, 1.15% VSS |
+| power, workload | | 76.3 mW | 615.1 mW |
+| lookups | 48 cycles; 1,000 and 750 a kcycle | 48, 1,000, 871 | 48, 1,000, 871 |
+| capacity | 10,240 rules stored and found | 10,240 | 10,240 |
+| SLVT share | at most 25% | 8.3% | 9.4% |
+| coverage, mutants | 90%; 85% and 70% | 100%, 100%; 29/30, 20/20 | 98.9%, 96.9%; 28/30, 20/20 |
+| insertion delay at SS, FF | 300 ps at SS (plan) | | 321.2, 217.7 ps by sign-off (314.0, 211.6 by the flow): listed |
+| DRC | judged rules clean | passed | passed, on 541 of 2,701 windows |
 
 ## Closed and open
 
 Closed: releases 1.0, 1.1 and 2.0, each signed off at both levels with its
-release bars (doc/releases.md). Release 3.0's locked limits are taken in,
-and its specification sections, macro map and design review findings D1 to
-D5 are written.
+release bars (doc/releases.md); release 2.0 and release 1.1 rebuild equal
+to their records from commit 813cfd2. Release 3.0: its locked limits, its
+specification sections, macro map and design review findings D1 to D5; the
+RTL, model and bench patches with every bench run passing at both levels;
+both floorplans; the first full pass with SIGNOFF PASS at both levels; the
+RTL freeze with both outlines; CI with the derivative's function, mutants
+and partition flow.
 
 Open:
 
-- Release 3.0: the RTL and bench patches, both floorplans, the first full
-  pass to GDS with sign-off at both levels, and the RTL freeze.
-- Release 2.0: the top's insertion delay misses the plan's 300 ps
-  (313.7 ps at SS by the flow, 320.9 ps by sign-off), listed in
-  `signoff/pending`. The plan's scan entry into each partition from a top
-  flop stays a `tool:` row there. The top's DRC covers only the windows
-  that sign-off draws.
-- Mutant survivors and the unreachable split branch as doc/releases.md
-  lists them.
+- Release 3.0: one whole `make signoff-5slot` run with every own check
+  passing, and the release bars. The die-area goals join the limits from
+  the frozen outlines.
+- Release 3.0 and 2.0: the top's insertion delay misses the plan's 300 ps
+  and is listed in `signoff/pending`. The plan's scan entry into each
+  partition from a top flop stays a `tool:` row there.
+- Release 3.0: hold is thin at both levels (+6.0 ps and +4.0 ps), and the
+  top's DRC covers the 541 of 2,701 windows that sign-off draws.
+- Mutant survivors and the unreachable split branch as doc/releases.md and
+  record r13 list them.
 
 ## Using it
 
@@ -108,7 +133,7 @@ records) for the build and `SIGNOFF_JOBS` (10) for sign-off; the own checks run 
 - `doc/releases.md`: releases 1.0 to 2.0, their figures and what stayed open
 - `runs/`: the run tables and their records, release 1.1's ECO in `runs/r09_occupancy_eco.rst`, its clean
   build, sign-off and release bars in `runs/r10_release_1_1.rst`, and its timing profile for a faster speed grade
-  in `runs/r11_speed_grade_profile.rst`, and release 2.0 in `runs/r12_speed_grade.rst`
+  in `runs/r11_speed_grade_profile.rst`, release 2.0 in `runs/r12_speed_grade.rst`, and release 3.0's first full pass and RTL freeze in `runs/r13_five_slot_first_pass.rst`
 
 ![occupancy patch](doc/images/stevia_cls_occupancy_eco.png)
 
