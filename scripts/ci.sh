@@ -90,12 +90,13 @@ group_grade_flow() {
         --early build/stevia_cls_1g2/synth.v --out build/signoff/ci_stevia_cls_1g2_early
 }
 
-# release 3.0, the five-slot derivative: function with mutants at both levels
+# release 3.0, the five-slot derivative: function with coverage, from its RTL
+# freeze on, and mutants at both levels
 group_five_function() {
     step function_5slot_partition signoff_step build/ci/function_5slot_partition signoff/cls_partition_5slot.toml \
-        --only lock,design,bench,mutants --out build/signoff/ci_cls_partition_5slot_function
+        --only lock,design,bench,coverage,mutants --out build/signoff/ci_cls_partition_5slot_function
     step function_5slot_top signoff_step build/ci/function_5slot_top signoff/stevia_cls_5slot.toml \
-        --only lock,design,bench,mutants --out build/signoff/ci_stevia_cls_5slot_function
+        --only lock,design,bench,coverage,mutants --out build/signoff/ci_stevia_cls_5slot_function
     step plan_compare_5slot ci_make plan-compare TOP_RELEASE=3.0
 }
 
