@@ -47,10 +47,13 @@ p02 route, fifth pair east             +25.5 / --       6.0 / --        --      
 p03 first full pass, SIGNOFF PASS      +25.5 / +43.3    6.0 / 6.0       --        354 (1)  0   8,764 um2, 55%
 t01 ECO stage, development build       +83.5 / +96.3    5.3 / 4.0       314.0     --       0   134,517 um2, 52%
 t02 first full pass, SIGNOFF PASS      +83.5 / +96.3    5.3 / 4.0       314.0     298      0   134,517 um2, 52%
+p04 second whole run, SIGNOFF PASS     +25.5 / +43.3    6.0 / 6.0       --        354 (1)  0   8,764 um2, 55%
+t03 second whole run, SIGNOFF PASS     +83.5 / +96.3    5.3 / 4.0       314.0     298      0   134,517 um2, 52%
 === ================================== ================ =============== ========= ======== === =================
 
 (1) At the first global route.
 
 p03 and t02 are the run of commit b04d123, 18:53 to 19:54 on 2026-12-25,
 which built the same layouts as p02 and t01. Sign-off's figures of that
-run are in ``runs/signoff.csv``.
+run are in ``runs/signoff.csv``. p04 and t03 are the whole run of commit
+370a218, 20:23 to 21:18, with the same layouts by MD5.

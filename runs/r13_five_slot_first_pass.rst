@@ -133,6 +133,26 @@ repeater step on M6 and M7 and keep the return registers in the top
 region's northeast corner; timing repair puts the repeaters on these nets,
 and no other step was added.
 
+Second whole run
+----------------
+
+``make THREADS=8 SIGNOFF_JOBS=10 signoff-5slot`` on a clean checkout of
+commit 370a218 (the scan shift's fix and CI's, no stage input changed),
+20:23 to 21:18, built the same layouts (``7_eco.def`` and the partition's
+``6_final.def`` equal to the first pass's by MD5), and its ``record`` check
+found sign-off's figures equal to the first pass's rows in
+``runs/signoff.csv``::
+
+    signoff: top-clock-report       failed, listed  listed in signoff/pending as top_insertion_delay
+    signoff: scan-shift             passed
+    signoff: cls_partition_5slot    passed  SIGNOFF PASS cls_partition_5slot: 28 passed
+    signoff: stevia_cls_5slot       passed  SIGNOFF PASS stevia_cls_5slot: 30 passed
+    signoff: check-withdrawn        passed
+    signoff: 17 passed, 1 failed and listed in signoff/pending, 0 failed
+
+So one whole run gives SIGNOFF PASS at both levels with every own check
+passing but the listed insertion delay.
+
 What stays open or unchecked
 ----------------------------
 
@@ -148,6 +168,13 @@ What stays open or unchecked
 - The top's DRC deck ran on 541 of its 2,701 windows, as sign-off draws
   them, and left 973,206 markers in 15 rules that stock blocks break too,
   which sign-off does not judge.
+- The plan's scan entry into each partition from a top flop stays a
+  ``tool:`` row. On the first full pass's layout, sign-off 1.6d with
+  ``u_partition_*/scan_in*`` added to the inserted ports stopped ``equiv``
+  and ``rtl`` with the same message as before::
+
+      [[inserted]] ports: u_partition_*/scan_in* matches no port of the final netlist
+
 - The ``--release`` runs were not made. Closure and release are the next
   job.
 

@@ -17,7 +17,7 @@ per slot, in eight hardened `cls_partition` copies under the top
 | 1.0 | four slots, 8,192 rules, 1.06 GHz | `cls_partition`, `stevia_cls` | signed off (commit e58ee6b) |
 | 1.1 | release 1.0 with the occupancy query, as an ECO | `cls_partition`, `stevia_cls_eco` | signed off (commit 1208a79) |
 | 2.0 | release 1.1 at 1.2 GHz | `cls_partition_1g2`, `stevia_cls_1g2` | signed off (commit 79c2c0b) |
-| 3.0 | release 1.1 with five slots, 10,240 rules, 1.06 GHz | `cls_partition_5slot`, `stevia_cls_5slot` | **first full pass and RTL freeze (commit b04d123), not signed off** |
+| 3.0 | release 1.1 with five slots, 10,240 rules, 1.06 GHz | `cls_partition_5slot`, `stevia_cls_5slot` | **SIGNOFF PASS at both levels (commit 370a218), RTL frozen; not yet released** |
 
 The history and figures of releases 1.0 to 2.0 are in
 [doc/releases.md](doc/releases.md) and the run records under `runs/`.
@@ -32,20 +32,24 @@ box with the northeast quarter notched, pins on release 1.1's edges. The
 specification (Five-slot derivative) and the interface specification give
 the design, and record r13 (`runs/r13_five_slot_first_pass.rst`) its runs.
 
-**It is not signed off.** Its first full pass, `make THREADS=8
-SIGNOFF_JOBS=10 signoff-5slot SIGNOFF_ARGS=--record` on a clean checkout of
-commit b04d123 (18:53 to 19:54 on 2026-12-25), built both levels to GDS and
-gave SIGNOFF PASS at both. Of the own checks, the insertion delay failed and
-is listed, and the scan shift failed on its testbench's four-slot port
-widths, taking `scan-test-checks` and `check-withdrawn` with it. After the
-testbench fix (commit 056945a) the three passed on the same build. The RTL
-is frozen as of commit b04d123. One whole run with every own check passing
-and the release bars are the next job. The figures below are that run's,
-and `runs/signoff.csv` holds its rows.
+**It is not yet signed off as a release.** Its release bars (`signoff run
+--release`) have not run, and its die-area goals are not yet in its limits.
+Its first full pass, `make THREADS=8 SIGNOFF_JOBS=10 signoff-5slot
+SIGNOFF_ARGS=--record` on a clean checkout of commit b04d123 (18:53 to 19:54
+on 2026-12-25), built both levels to GDS and gave SIGNOFF PASS at both. Its
+scan shift failed there on the testbench's four-slot port widths, taking
+`scan-test-checks` and `check-withdrawn` with it, and the fix (commit
+056945a) let all three pass on the same build. A second whole run, `make
+THREADS=8 SIGNOFF_JOBS=10 signoff-5slot` on a clean checkout of commit
+370a218 (20:23 to 21:18), built the same layouts and gave SIGNOFF PASS at
+both levels (28 and 30 checks) with every own check passing but the listed
+insertion delay. The RTL is frozen as of commit b04d123. The figures below
+are the first pass's, equal in both runs, and `runs/signoff.csv` holds its
+rows.
 
 | target | limit | partition | top |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 27 checks | PASS, 29 checks |
+| sign-off | SIGNOFF PASS | PASS, 27 checks (28 in the second run) | PASS, 29 checks (30) |
 | cells after synthesis | 17,000 / 16,400 | 8,248 | 8,267 own |
 | placed setup at SS | within 5% of 943 ps (-47 ps) | +51.8 ps | +50.3 ps |
 | setup at SS, sign-off (flow) | at least 0 | +43.3 ps (+25.5) | +96.3 ps (+83.5) |
@@ -67,15 +71,15 @@ release bars (doc/releases.md); release 2.0 and release 1.1 rebuild equal
 to their records from commit 813cfd2. Release 3.0: its locked limits, its
 specification sections, macro map and design review findings D1 to D5; the
 RTL, model and bench patches with every bench run passing at both levels;
-both floorplans; the first full pass with SIGNOFF PASS at both levels; the
-RTL freeze with both outlines; CI with the derivative's function, mutants
-and partition flow.
+both floorplans; the first full pass with SIGNOFF PASS at both levels and a
+second whole run with every own check passing but the listed insertion
+delay; the RTL freeze with both outlines; CI with the derivative's
+function, coverage, mutants and partition flow.
 
 Open:
 
-- Release 3.0: one whole `make signoff-5slot` run with every own check
-  passing, and the release bars. The die-area goals join the limits from
-  the frozen outlines.
+- Release 3.0: the release bars, and the die-area goals, which join the
+  limits from the frozen outlines.
 - Release 3.0 and 2.0: the top's insertion delay misses the plan's 300 ps
   and is listed in `signoff/pending`. The plan's scan entry into each
   partition from a top flop stays a `tool:` row there.
