@@ -23,3 +23,7 @@ top_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x64 = 4.0      # each macro taken as reading every cycle
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: 113.08 x 145.80 um, 52% starting utilization
+max = 16488

@@ -55,3 +55,7 @@ min = 750
 [[goal]]
 figure = "bench_rules_stored"      # capacity run: FIGURE rules_stored, five rules in every bucket of the eight tables, each then found
 min = 10240
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: L in a 722.79 x 361.26 um box
+max = 261200
