@@ -322,6 +322,15 @@ test-slvt-checks:
 # Each check must refuse its bad input under tests/cases. The derivative's
 # partition has a bad floorplan of its own, with ten macros in three rows.
 FLOORPLAN_BAD := tests/cases/floorplan_bad$(if $(filter 3.0,$(TOP_RELEASE)),_5slot)
+# The worst five hold paths of each level at FF with their composition
+# (clock arrivals, skew, data delay, hold buffers), from sign-off's reports
+# of the last run and from the flat timing over both netlists.
+.PHONY: hold-paths
+hold-paths:
+	python3 scripts/hold_paths.py $(B)/signoff/$(PARTITION)/timing/func/FF/hold.rpt
+	python3 scripts/hold_paths.py $(B)/signoff/$(TOP)/timing/func/FF/hold.rpt
+	python3 scripts/hold_paths.py --unit ps $(CHECKS)/flat/func_ff_hold.rpt
+
 .PHONY: test-checks
 test-checks: $(B)/release/macros.tcl test-handoff-checks $(if $(filter 2.0 3.0,$(TOP_RELEASE)),test-slvt-checks)
 	@mkdir -p $(CHECKS)
@@ -335,6 +344,9 @@ test-checks: $(B)/release/macros.tcl test-handoff-checks $(if $(filter 2.0 3.0,$
 	$(if $(filter 3.0,$(TOP_RELEASE)),grep -q "expected 2 3 0 1 (slots 1 0)" $(CHECKS)/floorplan_bad.log)
 	$(if $(filter 3.0,$(TOP_RELEASE)),grep -q "is not flush with the east core edge" $(CHECKS)/floorplan_bad.log)
 	$(if $(filter 3.0,$(TOP_RELEASE)),grep -q "chip enable driver macro_enable_gate lies 133.1 um" $(CHECKS)/floorplan_bad.log)
+	! python3 scripts/hold_paths.py --count 1 tests/cases/hold_paths/no_slack.rpt 2> $(CHECKS)/hold_paths_bad.log
+	grep -q "slack or a required-time line missing" $(CHECKS)/hold_paths_bad.log
+	python3 scripts/hold_paths.py --count 1 tests/cases/hold_paths/good.rpt | grep -q "^a_reg b_reg .* 1 (15.0) .* +12.1$$"
 	@echo "test-checks: both checks refused their bad inputs for the expected reasons"
 
 # The placement stage's checks must refuse each planted fault.
