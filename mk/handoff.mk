@@ -32,6 +32,11 @@ handoff_views = \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss tt ff,resolved_sdc_$(mode)_$(corner):$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc:$(call handoff_source,$(1)).odb+$(call handoff_source,$(1)).spef+$(call handoff_constraints,$(1),$(mode))))
 handoff_files = $(foreach view,$(call handoff_views,$(1)),$(word 2,$(subst :, ,$(view))))
 
+# Every view must be written and hold something: a missing or empty file
+# stops the hand-off with its name.
+handoff_files_check = for file in $(1); do test -s $$file || { \
+    echo "handoff: $$file was $$(test -e $$file && echo 'written empty' || echo 'not written')"; exit 1; }; done
+
 # What the views and constraints sessions read. The top's setup reads the
 # partition's views from the release's top_views folder as well.
 handoff_inputs = $(addprefix $(call handoff_source,$(1)).,odb spef gds) flow/lib/views.tcl scripts/handoff_sdc.tcl \
@@ -91,7 +96,7 @@ $(HANDOFF)/%/views.done: $(HANDOFF)/%/views.stamp
 	@for corner in ss tt ff; do cp $(call handoff_source,$*).spef $(@D)/$*_$$corner.spef.new; done
 	@for mode in func shift ports; do cp constraints/$(call handoff_level,$*).$$mode.sdc $(@D)/constraints/$*.$$mode.sdc.new; done
 	@for file in $(@D)/*.new $(@D)/constraints/*.new; do mv $$file $${file%.new}; done
-	@for file in $(call handoff_files,$*); do test -f $$file || { echo "handoff: $$file was not written"; exit 1; }; done
+	@$(call handoff_files_check,$(call handoff_files,$*))
 	touch $@
 
 # manifest of both levels: view, file, its sha256 and what it was made from
@@ -105,7 +110,8 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_BLOCKS:%=$(HANDOFF)/%/views.done)
 
 .PHONY: handoff
 handoff: $(HANDOFF)/MANIFEST.txt
-	@cut -f 1,2,4 $<
+	@tail -n +2 $< | while IFS=$$'\t' read -r view file sha source; do \
+	    echo "handoff: $$view: $$file, $$(stat -c %s $$file) bytes, from $$source"; done
 
 # Generated tables of the integration notes and the rebank note, from the
 # DEF of each level's hand-off stage. The clock pin's final place is not
@@ -139,12 +145,17 @@ test-handoff-checks:
 	! python3 scripts/abstract_l_shape.py $(HANDOFF_CASES)/wrong_size.lef $(HANDOFF_CASES)/l_die.def \
 	    $(B)/handoff_cases/wrong_size.lef 2> $(B)/handoff_cases/wrong_size.log
 	grep -q "SIZE 100 BY 90 is not the die's bounding box" $(B)/handoff_cases/wrong_size.log
+	: > $(B)/handoff_cases/empty.lib
+	! ( $(call handoff_files_check,$(HANDOFF_CASES)/good.sdc $(B)/handoff_cases/empty.lib) ) > $(B)/handoff_cases/empty.log
+	grep -q "empty.lib was written empty" $(B)/handoff_cases/empty.log
+	! ( $(call handoff_files_check,$(HANDOFF_CASES)/good.sdc $(B)/handoff_cases/absent.lib) ) > $(B)/handoff_cases/absent.log
+	grep -q "absent.lib was not written" $(B)/handoff_cases/absent.log
 	$(sdc_budget_check) $(HANDOFF_CASES)/good.sdc
 	! $(sdc_budget_check) $(HANDOFF_CASES)/bare.sdc > $(B)/handoff_cases/bare.log
 	grep -q "^2 budgets, 1 without a reference pin" $(B)/handoff_cases/bare.log
 	! $(sdc_budget_check) $(HANDOFF_CASES)/no_budget.sdc > $(B)/handoff_cases/no_budget.log
 	grep -q "^0 budgets" $(B)/handoff_cases/no_budget.log
-	@echo "test-handoff-checks: the abstract cut and the budget check refused all four bad inputs"
+	@echo "test-handoff-checks: the abstract cut, the budget check and the view check refused all six bad inputs"
 
 # A speed grade keeps release 1.1's top pins, so its top abstract must equal
 # release 1.1's hand-off abstract in every pin's name, direction, use, layer
@@ -157,14 +168,28 @@ test-handoff-checks:
 # stand closer under the same bumps.
 HANDOFF_PIN_REFERENCE := tests/reference/stevia_cls_1.1_pins.lef
 COMPARE_PINS_OPTIONS := --supply-layers
+# Release 3.0 has pins of its own. Its reference is the integration notes'
+# pin map pin by pin, every shape of every pin, supplies included, which
+# make handoff-pin-reference TOP_RELEASE=3.0 writes with the map's generator
+# from the same DEF as the notes' tables.
+ifeq ($(TOP_RELEASE),3.0)
+HANDOFF_PIN_REFERENCE := tests/reference/stevia_cls_3.0_pins.lef
+COMPARE_PINS_OPTIONS :=
+endif
 
 .PHONY: handoff-pin-reference
+ifeq ($(TOP_RELEASE),3.0)
+handoff-pin-reference:
+	python3 scripts/pin_map.py $(call handoff_source,$(TOP_MODULE)).def --macro $(TOP_MODULE) \
+	    --pins-lef $(HANDOFF_PIN_REFERENCE) > /dev/null
+else
 handoff-pin-reference: $(HANDOFF)/$(TOP_MODULE)/views.done
-	@test "$(TOP_RELEASE)" = 1.1 || { echo "handoff-pin-reference: writes release 1.1's pins, with TOP_RELEASE=1.1"; exit 1; }
+	@test "$(TOP_RELEASE)" = 1.1 || { echo "handoff-pin-reference: writes release 1.1's pins, with TOP_RELEASE=1.1 (or 3.0's)"; exit 1; }
 	@mkdir -p $(dir $(HANDOFF_PIN_REFERENCE))
 	{ echo "# Written by make handoff-pin-reference from release 1.1's hand-off abstract, without its obstructions and comments"; \
 	  awk '/^#/ { next } /^  OBS$$/ { skip = 1 } !skip { print } skip && /^  END$$/ { skip = 0 }' $(HANDOFF)/$(TOP_MODULE)/$(TOP_MODULE).lef; } \
 	    > $(HANDOFF_PIN_REFERENCE)
+endif
 HANDOFF_PIN_CASES := $(HANDOFF)/pin_cases
 COMPARE_PINS = python3 scripts/compare_pins.py --macro $(TOP_MODULE)
 
@@ -177,5 +202,10 @@ handoff-pins: $(HANDOFF)/$(TOP_MODULE)/views.done
 	! $(COMPARE_PINS) $(COMPARE_PINS_OPTIONS) $(HANDOFF_PIN_REFERENCE) $(HANDOFF_PIN_CASES)/req_valid_moved.lef > $(HANDOFF_PIN_CASES)/req_valid_moved.log
 	@cat $(HANDOFF_PIN_CASES)/req_valid_moved.log
 	grep -q "^  pin req_valid on M4: " $(HANDOFF_PIN_CASES)/req_valid_moved.log
-	@echo "handoff-pins: the comparison refused an abstract with req_valid moved by one track"
+	awk '/^  PIN res_valid$$/ { skip = 1 } !skip { print } skip && /^  END res_valid$$/ { skip = 0 }' \
+	    $(HANDOFF_PIN_REFERENCE) > $(HANDOFF_PIN_CASES)/res_valid_missing.lef
+	! $(COMPARE_PINS) $(COMPARE_PINS_OPTIONS) $(HANDOFF_PIN_REFERENCE) $(HANDOFF_PIN_CASES)/res_valid_missing.lef > $(HANDOFF_PIN_CASES)/res_valid_missing.log
+	@cat $(HANDOFF_PIN_CASES)/res_valid_missing.log
+	grep -q "^  pin res_valid is missing$$" $(HANDOFF_PIN_CASES)/res_valid_missing.log
+	@echo "handoff-pins: the comparison refused an abstract with req_valid moved by one track and one without res_valid"
 	$(COMPARE_PINS) $(COMPARE_PINS_OPTIONS) $(HANDOFF_PIN_REFERENCE) $(HANDOFF)/$(TOP_MODULE)/$(TOP_MODULE).lef

@@ -15,7 +15,7 @@ SIGNOFF_LOGS = $(CHECKS)/logs$(if $(strip $(SIGNOFF_ARGS)),_$(subst -,,$(firstwo
 # the speed grade its top pins against release 1.1's.
 OWN_CHECKS := $(strip check-floorplan test-checks test-place-checks test-late-checks top-check top-test-checks \
     top-clock-report top-flat-timing scan-shift scan-test-checks xcheck xcheck-test-checks plan-compare \
-    $(if $(filter 1.1,$(TOP_RELEASE)),eco-test-checks) $(if $(filter 2.0 3.0,$(TOP_RELEASE)),slvt-share) $(if $(filter 2.0,$(TOP_RELEASE)),handoff-pins))
+    $(if $(filter 1.1,$(TOP_RELEASE)),eco-test-checks) $(if $(filter 2.0 3.0,$(TOP_RELEASE)),slvt-share) $(if $(filter 2.0 3.0,$(TOP_RELEASE)),handoff-pins))
 LAST_CHECKS := check-withdrawn
 
 .PHONY: signoff signoff-build signoff-partition signoff-top signoff-1.0 signoff-1.1 signoff-5slot
