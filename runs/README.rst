@@ -37,7 +37,8 @@ Layout runs of the five-slot derivative
 Rows as above, for ``cls_partition_5slot`` (p) and ``stevia_cls_5slot``
 (t). Overflow is the last that global routing reported before detailed
 routing, in tracks. Area is the flow's design area with the macros or the
-partitions. The record is `r13 <r13_five_slot_first_pass.rst>`_.
+partitions. The records are `r13 <r13_five_slot_first_pass.rst>`_ and
+`r14 <r14_five_slot_release.rst>`_.
 
 === ================================== ================ =============== ========= ======== === =================
 run stage reached                      setup flow / s-o hold flow / s-o insertion overflow DRC area, util
@@ -49,6 +50,8 @@ t01 ECO stage, development build       +83.5 / +96.3    5.3 / 4.0       314.0   
 t02 first full pass, SIGNOFF PASS      +83.5 / +96.3    5.3 / 4.0       314.0     298      0   134,517 um2, 52%
 p04 second whole run, SIGNOFF PASS     +25.5 / +43.3    6.0 / 6.0       --        354 (1)  0   8,764 um2, 55%
 t03 second whole run, SIGNOFF PASS     +83.5 / +96.3    5.3 / 4.0       314.0     298      0   134,517 um2, 52%
+p05 record run, SIGNOFF PASS           +25.5 / +43.3    6.0 / 6.0       --        354 (1)  0   8,764 um2, 55%
+t04 record run, SIGNOFF PASS           +83.5 / +96.3    5.3 / 4.0       314.0     298      0   134,517 um2, 52%
 === ================================== ================ =============== ========= ======== === =================
 
 (1) At the first global route.
@@ -57,3 +60,6 @@ p03 and t02 are the run of commit b04d123, 18:53 to 19:54 on 2026-12-25,
 which built the same layouts as p02 and t01. Sign-off's figures of that
 run are in ``runs/signoff.csv``. p04 and t03 are the whole run of commit
 370a218, 20:23 to 21:18, with the same layouts by MD5.
+p05 and t04 are the record run of the release commit 086e8f0, 22:12 to
+23:02 on 2026-12-25, with the same layouts by MD5 (record r14); its rows in
+``runs/signoff.csv`` equal those of p03 and t02.

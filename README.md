@@ -10,14 +10,14 @@ flowing. It is built in ASAP7 on the memory release that withdraws
 per slot, in eight hardened `cls_partition` copies under the top
 `stevia_cls`.
 
-![routed top of release 3.0, first full pass](doc/images/stevia_cls_5slot_routed.png)
+![routed top of release 3.0](doc/images/stevia_cls_5slot_routed.png)
 
 | release | what it is | levels | state |
 |---|---|---|---|
 | 1.0 | four slots, 8,192 rules, 1.06 GHz | `cls_partition`, `stevia_cls` | signed off (commit e58ee6b) |
 | 1.1 | release 1.0 with the occupancy query, as an ECO | `cls_partition`, `stevia_cls_eco` | signed off (commit 1208a79) |
 | 2.0 | release 1.1 at 1.2 GHz | `cls_partition_1g2`, `stevia_cls_1g2` | signed off (commit 79c2c0b) |
-| 3.0 | release 1.1 with five slots, 10,240 rules, 1.06 GHz | `cls_partition_5slot`, `stevia_cls_5slot` | **SIGNOFF PASS at both levels (commit 370a218), RTL frozen; not yet released** |
+| 3.0 | release 1.1 with five slots, 10,240 rules, 1.06 GHz | `cls_partition_5slot`, `stevia_cls_5slot` | **SIGNOFF PASS at both levels in the record run of commit 086e8f0; release bars running** |
 
 The history and figures of releases 1.0 to 2.0 are in
 [doc/releases.md](doc/releases.md) and the run records under `runs/`.
@@ -30,63 +30,74 @@ in all, at 943 ps. Its partition is a portrait 113.08 x 145.80 um with three
 macro rows, and its top a larger L of the same form, a 722.79 x 361.26 um
 box with the northeast quarter notched, pins on release 1.1's edges. The
 specification (Five-slot derivative) and the interface specification give
-the design, and record r13 (`runs/r13_five_slot_first_pass.rst`) its runs.
+the design, the integration notes (The five-slot derivative) what the chip
+must change, record r13 (`runs/r13_five_slot_first_pass.rst`) its first
+runs and RTL freeze (commit b04d123), and record r14
+(`runs/r14_five_slot_release.rst`) its release.
 
-**It is not yet signed off as a release.** Its release bars (`signoff run
---release`) have not run, and its die-area goals are not yet in its limits.
-Its first full pass, `make THREADS=8 SIGNOFF_JOBS=10 signoff-5slot
-SIGNOFF_ARGS=--record` on a clean checkout of commit b04d123 (18:53 to 19:54
-on 2026-12-25), built both levels to GDS and gave SIGNOFF PASS at both. Its
-scan shift failed there on the testbench's four-slot port widths, taking
-`scan-test-checks` and `check-withdrawn` with it, and the fix (commit
-056945a) let all three pass on the same build. A second whole run, `make
-THREADS=8 SIGNOFF_JOBS=10 signoff-5slot` on a clean checkout of commit
-370a218 (20:23 to 21:18), built the same layouts and gave SIGNOFF PASS at
-both levels (28 and 30 checks) with every own check passing but the listed
-insertion delay. The RTL is frozen as of commit b04d123. The figures below
-are the first pass's, equal in both runs, and `runs/signoff.csv` holds its
-rows.
+**It is not yet released.** Its die-area goals are in its limits and met,
+its hand-off views and integration notes are in place, and its record run
+passed; its release bars (`signoff run --release` at both levels, then
+`make check-withdrawn`) are to run on a repeat of the record run's build,
+since the first build was lost with the machine while the top's release
+run was under way.
+
+The figures below are the record run's: `make THREADS=8 SIGNOFF_JOBS=10
+signoff-5slot SIGNOFF_ARGS=--record` on a clean checkout of commit 086e8f0,
+22:12 to 23:02 on 2026-12-25, which built the layouts of record r13 again
+(same DEFs by MD5) and gave SIGNOFF PASS at both levels with every own
+check passing but the listed insertion delay. `runs/signoff.csv` holds its
+rows, equal to record r13's.
 
 | target | limit | partition | top |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 27 checks (28 in the second run) | PASS, 29 checks (30) |
+| sign-off | SIGNOFF PASS, then with `--release` | PASS, 28 checks; `--release` not yet run | PASS, 29 checks; `--release` not yet run |
+| die area | 16,488 / 261,200 um2 | 16,486 um2 | 261,115 um2 (box of the L) |
 | cells after synthesis | 17,000 / 16,400 | 8,248 | 8,267 own |
-| placed setup at SS | within 5% of 943 ps (-47 ps) | +51.8 ps | +50.3 ps |
 | setup at SS, sign-off (flow) | at least 0 | +43.3 ps (+25.5) | +96.3 ps (+83.5) |
 | hold at FF, sign-off (flow) | at least 0 | +6.0 ps (+6.0) | +4.0 ps (+5.3) |
 | flat timing across both levels | at least 0 | | func SS +84.0 ps, FF hold +5.2 ps; shift met; `rst_n` to `res_valid` +188.9 ps |
 | static IR drop | 1.0% / 1.5% | 0.40% | 0.98% VDD, 1.15% VSS |
-| power, workload | | 76.3 mW | 615.1 mW |
-| lookups | 48 cycles; 1,000 and 750 a kcycle | 48, 1,000, 871 | 48, 1,000, 871 |
+| power, workload at TT | given | 76.3 mW | 615.1 mW |
+| lookups | 48 cycles (at most 59); 1,000 and 750 a kcycle | 48, 1,000, 871 | 48, 1,000, 871 |
 | capacity | 10,240 rules stored and found | 10,240 | 10,240 |
 | SLVT share | at most 25% | 8.3% | 9.4% |
 | coverage, mutants | 90%; 85% and 70% | 100%, 100%; 29/30, 20/20 | 98.9%, 96.9%; 28/30, 20/20 |
 | insertion delay at SS, FF | 300 ps at SS (plan) | | 321.2, 217.7 ps by sign-off (314.0, 211.6 by the flow): listed |
-| DRC | judged rules clean | passed | passed, on 541 of 2,701 windows |
+| DRC, LVS | clean | passed | passed (DRC on 541 of 2,701 windows) |
 
 ## Closed and open
 
 Closed: releases 1.0, 1.1 and 2.0, each signed off at both levels with its
-release bars (doc/releases.md); release 2.0 and release 1.1 rebuild equal
-to their records from commit 813cfd2. Release 3.0: its locked limits, its
-specification sections, macro map and design review findings D1 to D5; the
-RTL, model and bench patches with every bench run passing at both levels;
-both floorplans; the first full pass with SIGNOFF PASS at both levels and a
-second whole run with every own check passing but the listed insertion
-delay; the RTL freeze with both outlines; CI with the derivative's
-function, coverage, mutants and partition flow.
+release bars (doc/releases.md). Release 3.0: its
+locked limits with the die-area goals, its specification sections, macro
+map and design review findings D1 to D5; the RTL, model and bench patches;
+both floorplans and the RTL freeze; the record run with SIGNOFF PASS at
+both levels and every own check passing but the listed insertion delay;
+the hand-off views with the top abstract held pin by pin to the
+integration notes' pin map; the hold reading of record r14; CI with the
+derivative's function, coverage, mutants and partition flow. Releases 2.0
+and 1.1 rebuild equal to their records from commit 813cfd2.
 
 Open:
 
-- Release 3.0: the release bars, and the die-area goals, which join the
-  limits from the frozen outlines.
-- Release 3.0 and 2.0: the top's insertion delay misses the plan's 300 ps
+- Release 3.0: the release bars at both levels and `make check-withdrawn`
+  after them.
+- Releases 3.0 and 2.0: the top's insertion delay misses the plan's 300 ps
   and is listed in `signoff/pending`. The plan's scan entry into each
-  partition from a top flop stays a `tool:` row there.
-- Release 3.0: hold is thin at both levels (+6.0 ps and +4.0 ps), and the
-  top's DRC covers the 541 of 2,701 windows that sign-off draws.
+  partition from a top flop stays a `tool:` row there; a fourth trial with
+  sign-off 1.6d gave the same message (record r14).
+- Release 3.0: hold is thin at both levels (+6.0 ps and +4.0 ps), by the
+  flow's 5 ps repair margin; record r14 gives the worst paths. The top's
+  slot launch registers give `u_partition_0`'s `up_*` pins about 8 ps
+  after the partition's clock instead of the 35 ps its constraints assume,
+  so flat timing (+5.2 ps), not the partition's own figure, covers those
+  paths.
+- Release 3.0: the top's DRC covers the 541 of 2,701 windows that
+  sign-off draws; the north band above the north row (20,099 um2) holds no
+  logic.
 - Mutant survivors and the unreachable split branch as doc/releases.md and
-  record r13 list them.
+  records r13 and r14 list them.
 
 ## Using it
 
@@ -107,7 +118,8 @@ outside the checkout.
 | `make signoff-5slot` | release 3.0: both derivative levels from RTL to GDS, sign-off of `cls_partition_5slot` and `stevia_cls_5slot`, and every own check; any other target takes `TOP_RELEASE=3.0` for the derivative |
 | `make five-slot-sources` | the derivative's RTL and bench in `build/five_slot/src`: release 1.1's RTL and bench with the patches of `five_slot/` |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, under `build/handoff_2.0` (`handoff_1.1`, `handoff_1.0` with `TOP_RELEASE`) |
-| `make handoff-pins` | hold the grade's top abstract to release 1.1's hand-off abstract, pin by pin |
+| `make handoff-pins` | hold the top abstract, pin by pin, to release 1.1's hand-off abstract (release 2.0) or to the integration notes' pin map (`TOP_RELEASE=3.0`, written by `make handoff-pin-reference`) |
+| `make hold-paths` | the worst hold paths of each level at FF with their clock skew, data delay and hold buffers, from the last sign-off and flat timing |
 | `make slvt-share` | the SLVT share of each level's own standard cells in its final DEF, against 25% |
 | `make check-floorplan`, `make top-check` | hold each level to its floorplan and scan targets |
 | `make check-withdrawn` | fail on any reference to `fakeram_256x128` in what the build, sign-off, the own checks and hand-off wrote |
@@ -137,7 +149,7 @@ records) for the build and `SIGNOFF_JOBS` (10) for sign-off; the own checks run 
 - `doc/releases.md`: releases 1.0 to 2.0, their figures and what stayed open
 - `runs/`: the run tables and their records, release 1.1's ECO in `runs/r09_occupancy_eco.rst`, its clean
   build, sign-off and release bars in `runs/r10_release_1_1.rst`, and its timing profile for a faster speed grade
-  in `runs/r11_speed_grade_profile.rst`, release 2.0 in `runs/r12_speed_grade.rst`, and release 3.0's first full pass and RTL freeze in `runs/r13_five_slot_first_pass.rst`
+  in `runs/r11_speed_grade_profile.rst`, release 2.0 in `runs/r12_speed_grade.rst`, release 3.0's first full pass and RTL freeze in `runs/r13_five_slot_first_pass.rst`, and its release in `runs/r14_five_slot_release.rst`
 
 ![occupancy patch](doc/images/stevia_cls_occupancy_eco.png)
 
