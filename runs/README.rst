@@ -60,6 +60,7 @@ p03 and t02 are the run of commit b04d123, 18:53 to 19:54 on 2026-12-25,
 which built the same layouts as p02 and t01. Sign-off's figures of that
 run are in ``runs/signoff.csv``. p04 and t03 are the whole run of commit
 370a218, 20:23 to 21:18, with the same layouts by MD5.
-p05 and t04 are the record run of the release commit 086e8f0, 22:12 to
-23:02 on 2026-12-25, with the same layouts by MD5 (record r14); its rows in
-``runs/signoff.csv`` equal those of p03 and t02.
+p05 and t04 are the record runs of the release commit 086e8f0, 22:12 to
+23:02 on 2026-12-25 and again 23:13 to 00:48, with the same layouts by MD5
+(record r14); their rows in ``runs/signoff.csv`` equal those of p03 and
+t02. The release bars passed on the second run's build at both levels.

@@ -178,13 +178,20 @@ Record run
 ----------
 
 ``make THREADS=8 SIGNOFF_JOBS=10 signoff-5slot SIGNOFF_ARGS=--record`` ran
-on a clean checkout of the release commit 086e8f0, in a new build folder,
-from 22:12:02 to 23:02:31 on 2026-12-25. The build took to 22:16:50; the
-partition's sign-off ran from 22:16:50 to 22:23:48 beside the own checks,
-and the top's from 22:23:48 to 23:02:20. It built the layouts of record
-r13 again: ``cls_partition_5slot/6_final.def`` (23f4a03d...) and
+twice on a clean checkout of the release commit 086e8f0, each time in a
+new build folder. The first, from 22:12:02 to 23:02:31 on 2026-12-25,
+passed with the lines below; the top's release run that followed it was
+cut off at about 23:10 when the machine shut down, and that build folder
+was lost with it. The second, on whose build the release bars below ran,
+ran on the same checkout in a new session, from 23:13:47 on 2026-12-25 to
+00:48:29 on 2026-12-26. Its build took to 23:21:48; the partition's
+sign-off ran from 23:21:48 to 23:34:01 beside the own checks, and the
+top's from 23:34:01 to 00:48:04 (the first run's took 7 and 39 minutes).
+Both built the layouts of record r13 again:
+``cls_partition_5slot/6_final.def`` (23f4a03d...) and
 ``stevia_cls_5slot/7_eco.def`` (bc0b62ea...) have the MD5s of commit
-370a218's build. The GDS files differ in their bytes only. The last lines::
+370a218's build. The GDS files differ in their bytes only. The last lines,
+the same in both runs::
 
     signoff: cls_partition_5slot    passed          SIGNOFF PASS cls_partition_5slot: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     signoff: stevia_cls_5slot       passed          SIGNOFF PASS stevia_cls_5slot: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
@@ -202,6 +209,7 @@ figure                              limit            cls_partition_5slot stevia_
 =================================== ================ =================== ===========================
 sign-off                            SIGNOFF PASS     PASS, 28 checks     PASS, 29 checks
 die area                            16,488; 261,200  16,486 um2          261,115 um2 (box)
+cells after synthesis               17,000; 16,400   8,238 (8,248)       8,259 (8,267)
 setup at SS, sign-off               0 ps or more     +43.3 ps            +96.3 ps
 hold at FF, sign-off                0 ps or more     +6.0 ps             +4.0 ps
 flat, func                          0 ps or more                         SS setup +84.0 ps, FF hold +5.2 ps
@@ -217,23 +225,99 @@ mutants, all and control            85%; 70%         29/30, 20/20        28/30 (
 DRC, LVS                            clean            passed              passed
 =================================== ================ =================== ===========================
 
-Sign-off's insertion delays are its ``clocks`` check's mean arrivals at
+Cells after synthesis are sign-off's count of standard cells, and in
+brackets the synthesis report's, which adds the partition's 10 macros and
+the top's 8 partitions. Sign-off's insertion delays are its ``clocks`` check's mean arrivals at
 the 187 port registers (0.3212 ns at SS, 0.2177 ns at FF); the flow's are
 the clock report's means over 3,444 registers. Scan shift flushed all
 eight chains (2,867 and 2,866 flops), and ``check-withdrawn`` read 832
 files with no mention of ``fakeram_256x128``. CI (``make ci``) passed all
 23 steps on a clean checkout of commit 086e8f0 with an empty HOME from
-22:30:37 to 22:46:34, beside this run.
+22:30:37 to 22:46:34, beside the first run. Every figure in the table is
+the same in both runs.
 
 Release runs
 ------------
 
-The top's release run (``signoff run signoff/stevia_cls_5slot.toml -j 10
---release``) started at 23:03:03 on the record run's build, alone on the
-machine, and was cut off when the machine shut down; the build folder was
-lost with it, and nothing of that run was read. The record run is being
-repeated on a clean checkout of commit 086e8f0 in a new session, and the
-release bars follow it on that build.
+The release bars ran on the second record run's build, in the checkout of
+commit 086e8f0, one at a time and with nothing else on the machine. The
+top's was not the first run of its session, as the plan asks: the first
+try (23:03:03, after the first record run) was cut off when the machine
+shut down, and nothing of it was read, so this session had to build and
+record again before it.
+
+``signoff run signoff/stevia_cls_5slot.toml -j 10 --release --out
+build/signoff_release/stevia_cls_5slot`` ran from 00:48:59 to 02:21:35
+on 2026-12-26 (DRC took the last 15 minutes, on 541 of the die's 2,701
+windows)::
+
+    PASS  drc          3 of 3 items passed, 5553 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS stevia_cls_5slot: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``signoff run signoff/cls_partition_5slot.toml -j 10 --release --out
+build/signoff_release/cls_partition_5slot`` ran from 02:22:00 to
+02:34:14 (DRC on 36 of 180 windows)::
+
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cls_partition_5slot: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure of both release runs equals the record run's (the table
+above) but the RTL simulation's run time; ``record`` held the 18 figures
+of each level to ``runs/signoff.csv``. The mutant survivors left are
+survivors 4 and 23 at the top (a constant bit in the source
+length compare of ``u_partition_1``'s slot 0, and ``moved_out``'s
+``KIND_MOVE`` term), survivor 16 in the partition (``moved_out`` stuck at
+0 in ``token_hit``), within the bars of 85% and 70%.
+
+``make THREADS=8 check-withdrawn TOP_RELEASE=3.0`` ran after them, from
+02:34:23 to 02:34:48, and passed: it refused its bad cases, a missing file
+and an empty folder, and read 832 files of the build, the record run's
+sign-off folders, the own checks and the hand-off with no mention of
+``fakeram_256x128``. The release runs' own folders are not among those it
+reads; ``scripts/check_withdrawn.sh`` run by hand on
+``build/signoff_release`` read 660 more files with none.
+
+Release 3.0 is released from commit 086e8f0 with these runs. Later commits
+change only records, notes and ``signoff/pending``'s wording.
+
+Scan entry, fifth trial
+-----------------------
+
+After the release runs, at 02:35 to 02:42, the scan entry was tried a
+fifth time with sign-off 1.6d on the release build, by ``--only
+equiv,rtl`` runs with copies of the top's configuration outside the
+repository, each with its own ``--out``:
+
+- ``u_partition_*/scan_in*`` added to ``[[inserted]]`` ``ports``, as in
+  the earlier trials: the same message, ``[[inserted]] ports:
+  u_partition_*/scan_in* matches no port of the final netlist``.
+- ``"u_partition_*/scan_in*" = 0`` added to ``[[inserted]]`` ``hold``,
+  whose entries may name an instance's pin: equiv and rtl passed on the
+  release layout (6 and 6 items, "compared only with scan_en = 0,
+  u_partition_*/scan_in* = 0").
+- The same ``hold`` configuration on a scratch copy of the top's DEF (``-D
+  stage=try_rewire``, deleted afterwards) in which ``u_partition_1``'s
+  ``scan_in[0]`` was moved from its scan-in buffer to the QN of the top
+  scan flop ``u_slot_launch.launch_tag[7]``, as the plan's entry would:
+  equiv and rtl passed.
+- The release configuration on that scratch DEF: both failed, "1 of 1656
+  macro inputs differ from the synthesised netlist:
+  u_partition_1/scan_in[0]", so the rewiring is seen and the ``hold``
+  entry is what accepts it.
+
+So sign-off can serve the plan's scan entry through ``[[inserted]]
+hold`` on the partitions' scan inputs, which the functional comparison
+may take as 0 since each partition shifts only with ``scan_en`` high. The
+row in ``signoff/pending`` therefore no longer starts with ``tool:``: the
+scan entry stays open as unbuilt work, since releases 2.0 and 3.0 are
+frozen with ``scan_in[k]``'s wire from the west edge, and building it
+means a new top layout and a new record and release run. A scratch DEF is
+no proof for a real stitch: the trial shows what the configuration
+accepts, not a layout.
 
 Earlier releases
 ----------------

@@ -17,7 +17,7 @@ per slot, in eight hardened `cls_partition` copies under the top
 | 1.0 | four slots, 8,192 rules, 1.06 GHz | `cls_partition`, `stevia_cls` | signed off (commit e58ee6b) |
 | 1.1 | release 1.0 with the occupancy query, as an ECO | `cls_partition`, `stevia_cls_eco` | signed off (commit 1208a79) |
 | 2.0 | release 1.1 at 1.2 GHz | `cls_partition_1g2`, `stevia_cls_1g2` | signed off (commit 79c2c0b) |
-| 3.0 | release 1.1 with five slots, 10,240 rules, 1.06 GHz | `cls_partition_5slot`, `stevia_cls_5slot` | **SIGNOFF PASS at both levels in the record run of commit 086e8f0; release bars running** |
+| 3.0 | release 1.1 with five slots, 10,240 rules, 1.06 GHz | `cls_partition_5slot`, `stevia_cls_5slot` | released (commit 086e8f0, record r14) |
 
 The history and figures of releases 1.0 to 2.0 are in
 [doc/releases.md](doc/releases.md) and the run records under `runs/`.
@@ -35,25 +35,31 @@ must change, record r13 (`runs/r13_five_slot_first_pass.rst`) its first
 runs and RTL freeze (commit b04d123), and record r14
 (`runs/r14_five_slot_release.rst`) its release.
 
-**It is not yet released.** Its die-area goals are in its limits and met,
-its hand-off views and integration notes are in place, and its record run
-passed; its release bars (`signoff run --release` at both levels, then
-`make check-withdrawn`) are to run on a repeat of the record run's build,
-since the first build was lost with the machine while the top's release
-run was under way.
+Release 3.0 is released from commit 086e8f0. On a clean checkout of it,
+`make THREADS=8 SIGNOFF_JOBS=10 signoff-5slot SIGNOFF_ARGS=--record` (23:13
+on 2026-12-25 to 00:48 on 2026-12-26) built the layouts of record r13 again
+(same DEFs by MD5) and gave SIGNOFF PASS at both levels, with the die-area
+goals met and every own check passing but the listed insertion delay. On
+that build, `signoff run --release` gave SIGNOFF PASS at `stevia_cls_5slot`
+(00:48 to 02:21, 30 checks) and then at `cls_partition_5slot` (02:22 to
+02:34, 29 checks), and `make check-withdrawn TOP_RELEASE=3.0` passed after
+them. Its hand-off views are written by `make handoff TOP_RELEASE=3.0`, its
+top abstract is held pin by pin to the integration notes' pin map, and the
+integration notes (The five-slot derivative) give the chip what it must
+change. A first record run of the same commit (22:12 to 23:02) passed the
+same way; its build was lost when the machine shut down during the top's
+first release run, so the release run of the top was not the first run of
+its session.
 
-The figures below are the record run's: `make THREADS=8 SIGNOFF_JOBS=10
-signoff-5slot SIGNOFF_ARGS=--record` on a clean checkout of commit 086e8f0,
-22:12 to 23:02 on 2026-12-25, which built the layouts of record r13 again
-(same DEFs by MD5) and gave SIGNOFF PASS at both levels with every own
-check passing but the listed insertion delay. `runs/signoff.csv` holds its
-rows, equal to record r13's.
+The figures below are the record run's of 23:13, which the release runs
+repeated (record r14); `runs/signoff.csv` holds its rows, equal to record
+r13's.
 
 | target | limit | partition | top |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS, then with `--release` | PASS, 28 checks; `--release` not yet run | PASS, 29 checks; `--release` not yet run |
+| sign-off | SIGNOFF PASS, then with `--release` | PASS, 28 checks; release PASS, 29 | PASS, 29 checks; release PASS, 30 |
 | die area | 16,488 / 261,200 um2 | 16,486 um2 | 261,115 um2 (box of the L) |
-| cells after synthesis | 17,000 / 16,400 | 8,248 | 8,267 own |
+| cells after synthesis (with macros or partitions) | 17,000 / 16,400 | 8,238 (8,248) | 8,259 own (8,267) |
 | setup at SS, sign-off (flow) | at least 0 | +43.3 ps (+25.5) | +96.3 ps (+83.5) |
 | hold at FF, sign-off (flow) | at least 0 | +6.0 ps (+6.0) | +4.0 ps (+5.3) |
 | flat timing across both levels | at least 0 | | func SS +84.0 ps, FF hold +5.2 ps; shift met; `rst_n` to `res_valid` +188.9 ps |
@@ -70,6 +76,7 @@ rows, equal to record r13's.
 
 Closed: releases 1.0, 1.1 and 2.0, each signed off at both levels with its
 release bars (doc/releases.md). Release 3.0: its
+release bars at both levels with `make check-withdrawn` after them; its
 locked limits with the die-area goals, its specification sections, macro
 map and design review findings D1 to D5; the RTL, model and bench patches;
 both floorplans and the RTL freeze; the record run with SIGNOFF PASS at
@@ -81,12 +88,12 @@ and 1.1 rebuild equal to their records from commit 813cfd2.
 
 Open:
 
-- Release 3.0: the release bars at both levels and `make check-withdrawn`
-  after them.
 - Releases 3.0 and 2.0: the top's insertion delay misses the plan's 300 ps
   and is listed in `signoff/pending`. The plan's scan entry into each
-  partition from a top flop stays a `tool:` row there; a fourth trial with
-  sign-off 1.6d gave the same message (record r14).
+  partition from a top flop is not built in either; it is listed there. A
+  fifth trial with sign-off 1.6d found that `[[inserted]] hold` on the
+  partitions' scan inputs lets equiv and rtl accept it (record r14), so it
+  is no longer a `tool:` row but unbuilt work for a new top layout.
 - Release 3.0: hold is thin at both levels (+6.0 ps and +4.0 ps), by the
   flow's 5 ps repair margin; record r14 gives the worst paths. The top's
   slot launch registers give `u_partition_0`'s `up_*` pins about 8 ps
@@ -96,6 +103,8 @@ Open:
 - Release 3.0: the top's DRC covers the 541 of 2,701 windows that
   sign-off draws; the north band above the north row (20,099 um2) holds no
   logic.
+- Release 3.0: builds of the same commit give the same DEFs by MD5, but
+  their GDS files differ in their bytes.
 - Mutant survivors and the unreachable split branch as doc/releases.md and
   records r13 and r14 list them.
 
