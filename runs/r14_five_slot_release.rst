@@ -282,7 +282,10 @@ reads; ``scripts/check_withdrawn.sh`` run by hand on
 ``build/signoff_release`` read 660 more files with none.
 
 Release 3.0 is released from commit 086e8f0 with these runs. Later commits
-change only records, notes and ``signoff/pending``'s wording.
+change only records, notes and ``signoff/pending``'s wording. CI passed all
+23 steps on a clean checkout of commit 6afd8b2, which records these runs,
+with an empty HOME from 02:42:37 to 03:06:34: 24 minutes, over the aim of
+about 20, of which the five-slot top's function step took 17 (1,039 s).
 
 Scan entry, fifth trial
 -----------------------
