@@ -240,8 +240,8 @@ review.
      - low
      - No design change. After a token of cost ``k`` slots the next booking
        comes at least ``5 * k`` cycles later, which is what the RTL does and
-       gives at least 800 lookups per 1,000 cycles. The interface
-       specification states it so.
+       gives at least 797 lookups in every 1,000 cycles, and 800 on
+       average. The interface specification states it so.
      - the workload's ``split_lookups_per_kcycle`` at five slots
    * - D4
      - The 8-bit version's bound counted splits only. A merge with a high

@@ -2,14 +2,17 @@ Interface of stevia-cls
 =======================
 
 stevia-cls takes lookup and configuration beats on one 128-bit valid/ready
-channel and returns one 48-bit result for every lookup and every configuration
-packet, in request order, on a valid-only channel. This page gives everything
-that can be seen at the ports and at the partition boundary, with the numbers
-that verification needs. The reference model in the testbench follows it.
+channel and returns one 48-bit result for every lookup and every
+configuration packet on a valid-only channel. Lookup results leave in request
+order, and reports as Order and latency gives. This page gives everything that
+can be seen at the ports and at the partition boundary, with the numbers that
+verification needs. The reference model in the testbench follows it.
 
 All times are in cycles of ``clk``. Cycle ``k`` is the time between rising
 edge ``k`` and edge ``k + 1``. A transfer on the request channel happens in a
-cycle in which ``req_valid``, ``req_ready`` and ``rst_n`` are all high.
+cycle in which ``req_valid``, ``req_ready`` and ``rst_n`` are all high. A beat
+that is not transferred has no effect, so ``req_valid`` and ``req_data`` need
+not be held while ``req_ready`` is low.
 
 Ports
 -----
@@ -153,7 +156,7 @@ code  name         meaning, and what bits 12:0 hold
 ===== =================================================================
 bit   flag
 ===== =================================================================
-4     a split ran (a disabled table was enabled and rules were moved)
+4     a split ran (a disabled table was enabled)
 5     a table was disabled (its last rule was deleted or merged away)
 6     a merge was tried and its table stays enabled, for want of room
 ===== =================================================================
@@ -195,9 +198,12 @@ Every lookup result leaves exactly 48 cycles after its transfer: a lookup
 transferred in cycle ``c`` has ``res_valid`` high in cycle ``c + 48``, so
 lookup results leave in request order. A report leaves after its packet's
 work is done, in a launch slot that the block books for it, so it never
-displaces a lookup result. Reports leave in packet order, and each one after
-the result of every lookup transferred before its packet's key beat. Between
-a report and the lookups transferred after that key beat the order is free.
+displaces a lookup result. A report leaves 48 cycles after the cycle, with
+``req_ready`` low, whose slot it booked. Reports leave in the order of the
+beats that complete them: a packet's key beat, or the malformed beat itself.
+Each report leaves after the result of every lookup transferred before that
+beat. Between a report and the lookups transferred after that beat the order
+is free.
 ``res_valid`` has no backpressure.
 
 Each lookup sees the rule set as it was before or after each change, never
@@ -235,17 +241,23 @@ packets, malformed beats and the beats in flight.
   control processor keeps to its credits, because the engine takes a
   packet's two beats out of the queue when it starts the packet.
 
-The engine books at most one slot in five. After it books a token of cost
-``k`` slots, its next booking comes at least ``5 * k`` cycles later. Over a long
-split or merge at least 800 lookups in every 1,000 cycles are therefore
-taken, against the 750 that the specification asks for.
+An unknown beat or a lone key beat takes no credit. When such beats fill the
+queue, ``req_ready`` falls for the second reason, and each still gets its
+report.
+
+The engine books on average at most one slot in five. After it books a token
+of cost ``k`` slots, its next booking comes at least ``5 * k`` cycles later.
+Over a long split or merge at least 797 lookups in every 1,000 cycles are
+therefore taken, and 800 on average, against the 750 that the specification
+asks for.
 
 Reset
 -----
 
 ``rst_n`` is sampled on each rising edge. Let edge ``R`` be the first that
 samples it low and edge ``H`` the first that samples it high again. The
-reset must be at least 4 cycles long (``H - R >= 4``).
+reset must be at least 4 cycles long (``H - R >= 4``). A reset may begin in
+any cycle after ``H``.
 
 =============== ========================================================
 signal          behaviour
@@ -274,6 +286,8 @@ Update algorithm
 The engine executes one configuration packet at a time, in arrival order,
 and follows the rules below exactly, so the control processor can follow
 every placement. Hashing, masks and tokens are defined after the algorithm.
+The engine may book further read tokens, each one slot under the booking
+rule.
 
 Table masks
 ~~~~~~~~~~~
@@ -358,8 +372,10 @@ Background sweep
 While no packet is executing, or while a split waits for its target, the
 engine clears the buckets of the lowest-numbered table that is disabled and
 not swept, bucket 0 first. Once all 256 are clear the table counts as swept.
-A packet that arrives in the middle of a sweep is executed first, and the
-sweep goes on afterwards.
+The engine books one clear every 5 cycles, so a table takes about 1,280
+cycles. A packet that arrives in the middle of a sweep is executed first, and
+the sweep goes on afterwards. A table whose sweep is pre-empted by that of a
+lower-numbered table is swept again from bucket 0.
 
 Hash
 ~~~~
@@ -417,7 +433,7 @@ selects and merges. A lookup reads its bucket unless the table is disabled or
 the incoming best already has a hit whose priority is at least the table's
 maximum, in which case chip enable stays low on all eight macros. Ties go to
 the earlier partition, since a later one only replaces the best with a
-strictly higher priority.
+strictly higher priority. Within a bucket the first matching slot wins.
 
 A token that writes (insert, delete, move) reads its bucket in P2, forms the
 new bucket in P3 and P4, and writes all eight macros three cycles later. The
@@ -498,8 +514,9 @@ The booking rule is unchanged. After the engine books a token of cost ``k``
 slots, its next booking comes at least ``5 * k`` cycles later, and a writing
 token (insert, delete, move) costs four slots booked together. A split at
 five slots has one move more, so it takes longer, but the share of launch
-slots that it takes is the same: at least 800 of every 1,000 cycles launch
-lookups, against the 750 that the specification asks for.
+slots that it takes is the same: at least 797 of every 1,000 cycles launch
+lookups, and 800 on average, against the 750 that the specification asks
+for.
 
 Occupancy query
 ~~~~~~~~~~~~~~~

@@ -126,8 +126,8 @@ lookups per 1,000 cycles of a split 867      867      750 at least
 
 The split figure counts the lookups taken between the key beat of the
 workload's first split and its report. The workload run fails below 800,
-the bound that follows from the engine booking at most one launch slot in
-five.
+the bound that follows from the engine booking on average at most one launch
+slot in five.
 
 Clocking
 --------
@@ -151,10 +151,10 @@ carry 10%.
 lies over the middle of the middle channel. A scripted trunk runs from there
 down to the channel and along it, west and east, to one tap at each column
 of partition pins, and the top's own registers get a tree of their own from
-the pin. The two are balanced against each other, so a partition's
-registers and the top's see the same mean arrival. From the west edge the
-farthest partition pin was 700 um away, and from the inner corner it is
-about 400 um.
+the pin. The two are balanced against each other at SS, so there a
+partition's registers and the top's see the same mean arrival. From the west
+edge the farthest partition pin was 700 um away, and from the inner corner it
+is about 400 um.
 
 Stage budgets at SS
 ~~~~~~~~~~~~~~~~~~~
@@ -357,13 +357,13 @@ Throughput and capacity
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 One lookup a cycle, 48 cycles each. The booking rule of the interface
-specification (Flow control) stands, so a split takes at most one launch
-slot in five and at least 800 of 1,000 cycles launch lookups, above the 750
-required. The workload run measures ``split_lookups_per_kcycle`` at five
-slots. A ``capacity`` run fills every bucket of the eight tables with five
-rules, finds each of the 10,240 by a lookup with its handle, shows that a
-sixth rule for a full bucket starts a split, and prints ``FIGURE
-rules_stored``.
+specification (Flow control) stands, so a split takes on average at most
+one launch slot in five: at least 797 of every 1,000 cycles launch lookups,
+and 800 on average, above the 750 required. The workload run measures
+``split_lookups_per_kcycle`` at five slots. A ``capacity`` run fills every
+bucket of the eight tables with five rules, finds each of the 10,240 by a
+lookup with its handle, shows that a sixth rule for a full bucket starts a
+split, and prints ``FIGURE rules_stored``.
 
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
